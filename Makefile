@@ -1,5 +1,6 @@
 # MALABO-FTR build
 
+SHELL := /bin/bash
 DESIGN := malabo_ftr
 BUILD := build/$(DESIGN)
 THREADS ?= 8
@@ -73,6 +74,27 @@ $(BUILD)/10_cts.odb: $(BUILD)/9_scan.odb flow/cts.tcl $(SETTINGS) $(SDC)
 $(BUILD)/11_global_route.odb: $(BUILD)/10_cts.odb flow/global_route.tcl $(SETTINGS) $(SDC)
 	$(OPENROAD) flow/global_route.tcl -log $(BUILD)/logs/11_global_route.log
 
+# Detailed route, fill and GDS
+.PHONY: route final gds
+route: $(BUILD)/12_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/12_route.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/detail_route.tcl -log $(BUILD)/logs/12_route.log
+
+$(BUILD)/final.odb: $(BUILD)/12_route.odb flow/final.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD) flow/final.tcl -log $(BUILD)/logs/13_final.log
+
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_INPUTS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(KLAYOUT_TECH) $(BUILD)/final.def $@ $(GDS_INPUTS) 2>&1 | tee $(BUILD)/logs/14_gds.log; exit $${PIPESTATUS[0]}
+
 congestion: $(BUILD)/11_global_route.odb flow/congestion_picture.py
 	$(PYTHON_EXE) flow/congestion_picture.py $(BUILD)/11_global_route.guide $(BUILD)/11_global_route.def \
 		$(BUILD)/reports/congestion.rpt $(BUILD)/reports/congestion.png
@@ -117,6 +139,33 @@ validate:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Sign-off from a clean checkout: the flow to GDS, the project's own checks on
+# the final database, then every check of the sign-off run. Every step runs,
+# and the target fails if any of them failed.
+OWN_CHECKS := check-final
+
+.PHONY: signoff own-checks check-final
+signoff: gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== signoff run"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || failed="$$failed signoff-run"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Floorplan targets, pin order, SLVT share, M7 reservation and chains
+check-final: $(BUILD)/final.odb
+	CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Reference model cases
 .PHONY: model test-model ci

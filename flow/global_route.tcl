@@ -22,15 +22,51 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Took the non-default rule off $ndr_nets clock nets"
 
-# Route on the signal layers around the M7 keep-out stripes
+# Hold back part of every signal layer for the detailed router
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Free the horizontal layer above each SRAM
+# The SRAMs block M1 to M4, so M6 is the only horizontal layer across them,
+# and it holds no pins or cells there. With the general adjustment it
+# overflowed by up to 2 of 6 tracks a cell over the banks next to the centre.
+foreach master $macro_masters {
+    foreach sram [macros_of $master] {
+        set box [$sram getBBox]
+        set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
+            -layer $macro_free_layer -adjustment 0.0
+    }
+}
+
+# Route around the M7 keep-out stripes
 # The stripes are routing blockages in the database, so the router keeps them
 # free. Its extra iterations against overflow took up to 80 s each at this
 # size, so they are bounded and what overflow remains is reported.
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations $congestion_iterations \
+global_route -congestion_report_file $report_dir/congestion_first.rpt -congestion_iterations $congestion_iterations \
     -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners global_route_first
+
+# Repair slew and capacitance on the routed wires
+# Nets detoured by the router carried up to 60 fF from a x1 driver, with
+# slews over 400 ps, so placement's repair no longer holds.
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+# Repair setup, then hold with a margin, at both corners
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -allow_congestion
+set_case_analysis 0 [get_ports scan_en]
 
 # Time with the routed wires at both corners
+connect_supplies
+check_placement -verbose
 estimate_parasitics -global_routing
 report_corners global_route
 

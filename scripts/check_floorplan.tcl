@@ -222,6 +222,10 @@ foreach reserve $reserves {
     lassign $reserve x0 y0 x1 y1
     set used 0.0
     foreach inst [$block getInsts] {
+        # Skip filler, which an ECO takes out again
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
         set box [$inst getBBox]
         set width [expr {min([um [$box xMax]], $x1) - max([um [$box xMin]], $x0)}]
         set height [expr {min([um [$box yMax]], $y1) - max([um [$box yMin]], $y0)}]

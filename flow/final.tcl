@@ -1,0 +1,27 @@
+# Fill and final database
+
+source flow/common.tcl
+read_corner_libraries
+read_db $build_dir/12_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/malabo_ftr_func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Fill every gap in the rows
+# Decap cells are left out, because cells added after routing can break
+# spacing to the wires.
+filler_placement $fill_cells
+connect_supplies
+check_supplies
+check_placement -verbose
+
+# Write the database, DEF and netlist before extraction
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "Wrote $build_dir/final.odb, final.def and final.v"
+
+# Time with extracted wires at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corners final
