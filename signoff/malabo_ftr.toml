@@ -68,8 +68,11 @@ command = "make check-floorplan"
 says = "FAIL  orientation"
 needs = ["build/malabo_ftr/8_place.odb"]
 
-# Grid feed points at the bumps, as the power grid stage writes them
+# Power over the sustained workload's frame, and grid feed points at the
+# bumps as the power grid stage writes them
 [power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
     ["M9", 3.390, 7.970],
     ["M9", 3.390, 13.970],
