@@ -82,9 +82,7 @@ set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
 
 # Placement
-# Cells fill about a third of the area beside the macros, so a target of
-# 0.60 packed the centre band, where global route overflowed (run route-4).
-set place_density 0.50
+set place_density 0.60
 set eco_reserve_density 0.5
 set eco_reserve_height 8.1
 set setup_repair_passes 10
@@ -110,7 +108,6 @@ set hold_margin 10
 # The platform's own adjustment. At 0.5 the router overflowed by 163,648
 # across the centre band, at 0.25 by 7,402 (runs route-3 and route-4).
 set routing_adjustment 0.25
-set macro_free_layer M6
 set congestion_iterations 10
 
 # Detailed route and fill

@@ -25,18 +25,6 @@ puts "Took the non-default rule off $ndr_nets clock nets"
 # Hold back part of every signal layer for the detailed router
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# Free the horizontal layer above each SRAM
-# The SRAMs block M1 to M4, so M6 is the only horizontal layer across them,
-# and it holds no pins or cells there. With the general adjustment it
-# overflowed by up to 2 of 6 tracks a cell over the banks next to the centre.
-foreach master $macro_masters {
-    foreach sram [macros_of $master] {
-        set box [$sram getBBox]
-        set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
-            -layer $macro_free_layer -adjustment 0.0
-    }
-}
-
 # Route around the M7 keep-out stripes
 # The stripes are routing blockages in the database, so the router keeps them
 # free. Its extra iterations against overflow took up to 80 s each at this
@@ -48,18 +36,20 @@ report_corners global_route_first
 
 # Repair slew and capacitance on the routed wires
 # Nets detoured by the router carried up to 60 fF from a x1 driver, with
-# slews over 400 ps, so placement's repair no longer holds.
+# slews over 400 ps, so placement's repair no longer holds. Incremental
+# routing starts only after each repair: started before, it rerouted at every
+# change, and repair_design had not finished its first pass in 35 minutes.
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
 repair_design -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt -allow_congestion
 estimate_parasitics -global_routing
 
 # Repair setup, then hold with a margin, at both corners
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -allow_congestion
 set_case_analysis 0 [get_ports scan_en]
