@@ -113,6 +113,31 @@ check-scan-fault: $(BUILD)/9_scan.odb
 		cat $(BUILD)/fault/check_scan.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 
+# Clock skew and insertion delay, at SS and FF in sessions of their own
+CLOCK_ODB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?=
+.PHONY: check-clocks check-clocks-fault
+
+check-clocks:
+	@mkdir -p $(BUILD)/logs
+	@failed=0; \
+	for corner in SS FF; do \
+		CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+			$(OPENROAD) scripts/check_clocks.tcl -log $(BUILD)/logs/check_clocks_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+check-clocks-fault:
+	@mkdir -p $(BUILD)/fault
+	CLOCK_ODB=$(CLOCK_ODB) FAULT_ODB=$(BUILD)/fault/clock_fault.odb $(OPENROAD) tests/faults/sram_clock_at_root.tcl
+	@if CLOCK_ODB=$(BUILD)/fault/clock_fault.odb CLOCK_CORNER=SS $(OPENROAD) scripts/check_clocks.tcl > $(BUILD)/fault/check_clocks.log 2>&1; then \
+		echo "check_clocks passed a bank clocked from the top of the tree"; exit 1; \
+	elif grep -q 'FAIL  core_clk SRAM g_bank\[4\]\.u_bank\.u_sram: [0-9.]* before the register mean' $(BUILD)/fault/check_clocks.log; then \
+		echo "check_clocks caught the bank clocked from the top of the tree"; \
+	else \
+		cat $(BUILD)/fault/check_clocks.log; echo "check_clocks failed for another reason"; exit 1; \
+	fi
+
 picture: $(BUILD)/reports/place_timing.txt flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/8_place.def $(BUILD)/reports/place.png
 

@@ -246,6 +246,8 @@ command                   result
                           report
 ``make check-scan``       holds ``9_scan.odb`` to the same targets, chains included
 ``make cts``              clock tree with setup and hold repair (``10_cts.odb``)
+``make check-clocks``     holds the clock trees of ``final.odb`` to the clock
+                          limits at SS and FF (see Clock tree)
 ``make global-route``     global route and its timing (``11_global_route.odb``)
 ``make congestion``       the routing demand picture of the global route
 ========================  ========================================================
@@ -378,6 +380,123 @@ hold WNS                 +21.2 ps            +10.0 ps
 
 Repair added 4,127 hold buffers, and the tree builder 716 dummy loads for
 balancing. The tile then has 80,412 cells (9,887.4 um2).
+
+Clock limits
+~~~~~~~~~~~~
+
+The bank read path is the one path that the architecture keeps in a single
+cycle, so the clock limits are taken from its setup budget. The critical-path
+estimate of the architecture plan (section Floorplan, first cut) gives it
+665 ps of the 1,000 ps cycle at SS. That is 575 ps from the SRAM's clock to
+the operand-store mux, plus 30 ps of setup, 30 ps of clock uncertainty and
+30 ps of OCV. The estimate has no term for skew, because the SRAMs and the
+lane registers are meant to see the same arrival, and none for OCV along the
+clock. The 335 ps that it leaves was margin for its own figures, and the
+layout has used it up. The placed read path had no slack even with ideal
+clocks (see Placement and timing), and in the clock-tree database of run
+``route-2`` the worst one takes 868 ps from the SRAM's clock pin to the
+operand store.
+
+The tree therefore has no margin of its own. Each of its effects may cost a
+one-cycle path at most the clock's setup uncertainty, which is the only
+allowance that the estimate makes for the clock (30 ps for ``core_clk``). The
+same rule with the 75 ps of ``fabric_clk`` sets the limits of that clock.
+
+==========================  ============  ==============  =====================================
+figure                      ``core_clk``  ``fabric_clk``  reason
+==========================  ============  ==============  =====================================
+register skew               30 ps         75 ps           a path launched by the latest
+                                                          register and captured by the
+                                                          earliest loses the whole skew
+SRAM clock pin, before or   30 ps         no SRAMs        a late SRAM loses its offset on the
+after the register mean                                   bank read path, an early one on the
+                                                          paths into its inputs
+latest register or SRAM     300 ps        750 ps          OCV along the clock, see below
+==========================  ============  ==============  =====================================
+
+The port drives the ungated register tree and the branches of the clock gates
+through separate buffers, so two registers on different branches share nothing
+but the port, and pessimism removal gives nothing back. The 5% late derate on
+the launching branch and the 5% early derate on the capturing one then cost
+such a path about 10% of the insertion delay, which must stay within the
+30 ps.
+
+Hold sets no tighter limit. Read data leaves an SRAM 196 ps after its clock
+(218 ps less the 10% derate), far more than an early SRAM could take from the
+hold check at the operand store. The SRAM's 50 ps hold time and the 10 ps hold
+uncertainty exceed a flop's clock-to-output at FF (27 to 36 ps), so each of
+the 1,164 SRAM inputs needs hold delay even with no offset, and a late SRAM
+adds its offset to every one of them. In the clock-tree database of run
+``route-2``, bank 7 is clocked 39 ps after the write-data register beside it,
+and its ``wd_in[18]`` carries four hold buffers.
+
+The same limits hold at FF. Delays there are about half those at SS, so the
+FF run catches branches that are slow only at FF, and it gives the early
+arrivals that the hold checks use.
+
+Checking the tree
+~~~~~~~~~~~~~~~~~
+
+``make check-clocks`` measures the trees of ``build/malabo_ftr/final.odb``, or
+of the database that you name in ``CLOCK_ODB``, in two OpenROAD sessions, one
+at SS and one at FF. With both corners loaded, a propagated latency can take
+its clock from one corner and its delays from the other. Parasitics are
+estimated from placement unless you name a SPEF in ``CLOCK_SPEF``. For each
+clock the check reads the rising-edge arrival at every register's clock pin
+and at every SRAM's clock pin, late at SS and early at FF, under the
+functional constraints and their derates. The register mean counts the
+registers only. The logs go to ``build/malabo_ftr/logs/check_clocks_SS.log``
+and ``check_clocks_FF.log``.
+
+The check prints a PASS or FAIL line for each limit and each SRAM, and ends
+with a non-zero status on any FAIL. It also fails on a missing clock, a clock
+without registers, an arrival that cannot be read, a clock pin without a
+clock, fewer than 14 SRAM clock pins, or a clock net without parasitics,
+which would otherwise time as a bare pin load.
+
+The port registers are the flops whose ``D`` pin is reached from an input of
+the slope stream, the layer stream or the AHB-Lite port, or whose output
+reaches an output of them, through buffers and inverters only. The check
+reports their offset from the register mean, and fails only when one is on
+the other clock or none is found, because the sign-off's clocks check judges
+that offset.
+
+``make check-clocks-fault`` moves the clock pin of bank 4 (``g_bank[4]``) onto
+the net below the first buffer of its tree, in a copy of the database, and
+requires the check to report that bank before the register mean. On the
+clock-tree database of run ``route-2`` the check put it 240.7 ps early.
+
+The figures below come from the check on the clock-tree database of run
+``route-2``, with parasitics estimated from placement, so they are estimates.
+Its latency and spread agree with the table above. Each corner took about
+22 s on 4 threads, and the fault target 31 s.
+
+=====================================  =========  ===================  ===================
+figure                                 limit      SS                   FF
+=====================================  =========  ===================  ===================
+``core_clk`` register mean (6,630)                425.6 ps             208.8 ps
+``core_clk`` latest register or SRAM   300 ps     505.2 ps, fails      270.1 ps
+``core_clk`` register skew             30 ps      124.8 ps, fails      90.2 ps, fails
+banks from the register mean           30 ps      +2.9 to +30.2 ps,    +6.4 to +23.1 ps
+                                                  ``g_bank[1]`` fails
+coefficient SRAMs from the mean        30 ps      +40.8 to +79.6 ps,   +29.2 to +59.4 ps,
+                                                  all six fail         SRAMs 2 to 5 fail
+``core_clk`` port registers (776)      sign-off   -2.7 to +18.1 ps     -0.9 to +8.6 ps
+``fabric_clk`` register mean (107)                102.6 ps             48.3 ps
+``fabric_clk`` latest register         750 ps     104.2 ps             49.6 ps
+``fabric_clk`` register skew           75 ps      3.1 ps               2.5 ps
+``fabric_clk`` port registers (34)     sign-off   -1.5 to +0.4 ps      -1.2 to +0.2 ps
+=====================================  =========  ===================  ===================
+
+``core_clk`` misses its limits for two reasons. The port reaches the ungated
+register tree through three delay buffers of its own, and the registers behind
+the clock gates still come first. The operand stores that capture the bank
+reads are clocked at about 372 ps, the earliest on the tree, while the latest
+registers are clocked at 497 ps. The SRAMs hang on the ungated tree, and the
+``BUFx8`` beside each of the latest coefficient SRAMs takes over 100 ps to
+drive its 25 fF clock pin. The worst bank read is therefore launched 84 ps after its
+operand store is clocked, and that path met only after repair, with 0.3 ps to
+spare. ``fabric_clk`` meets every limit.
 
 Global route
 ------------
