@@ -113,6 +113,41 @@ check-scan-fault: $(BUILD)/9_scan.odb
 		cat $(BUILD)/fault/check_scan.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 
+# Gate-level simulations of a database: the scan shift through every chain,
+# and no unknown control output after reset
+.PHONY: check-scan-shift check-scan-shift-fault check-x-reset check-x-reset-fault
+GATESIM_ODB ?= $(BUILD)/final.odb
+SCAN_CHAINS ?= $(dir $(GATESIM_ODB))reports/scan_chains.txt
+SCAN_ORDER ?= $(dir $(GATESIM_ODB))reports/scan_order.txt
+
+check-scan-shift:
+	scripts/gate_simulation.sh scan-shift $(GATESIM_ODB) $(BUILD)/gatesim $(SCAN_CHAINS)
+
+check-scan-shift-fault:
+	@mkdir -p $(BUILD)/fault
+	CHECK_ODB=$(GATESIM_ODB) FAULT_ODB=$(BUILD)/fault/scan_shift.odb SCAN_ORDER=$(SCAN_ORDER) $(OPENROAD) tests/faults/swap_scan_inputs.tcl
+	@if scripts/gate_simulation.sh scan-shift $(BUILD)/fault/scan_shift.odb $(BUILD)/fault/gatesim $(SCAN_CHAINS) > $(BUILD)/fault/scan_shift.log 2>&1; then \
+		echo "the scan shift simulation passed swapped scan inputs"; exit 1; \
+	elif grep -q "^FAIL chain 3: pattern back after" $(BUILD)/fault/scan_shift.log && [ $$(grep -c "^FAIL chain" $(BUILD)/fault/scan_shift.log) -eq 1 ]; then \
+		grep "^FAIL chain" $(BUILD)/fault/scan_shift.log; echo "the scan shift simulation caught the swapped scan inputs"; \
+	else \
+		cat $(BUILD)/fault/scan_shift.log; echo "the scan shift simulation failed for another reason"; exit 1; \
+	fi
+
+check-x-reset:
+	scripts/gate_simulation.sh x-reset $(GATESIM_ODB) $(BUILD)/gatesim
+
+check-x-reset-fault:
+	@mkdir -p $(BUILD)/fault
+	CHECK_ODB=$(GATESIM_ODB) FAULT_ODB=$(BUILD)/fault/x_reset.odb $(OPENROAD) tests/faults/unreset_layer_valid.tcl
+	@if scripts/gate_simulation.sh x-reset $(BUILD)/fault/x_reset.odb $(BUILD)/fault/gatesim > $(BUILD)/fault/x_reset.log 2>&1; then \
+		echo "the reset simulation passed a layer valid flop without reset"; exit 1; \
+	elif grep -q "^FAIL m_layer_tvalid unknown" $(BUILD)/fault/x_reset.log; then \
+		grep "^FAIL m_layer_tvalid" $(BUILD)/fault/x_reset.log; echo "the reset simulation caught the layer valid flop without reset"; \
+	else \
+		cat $(BUILD)/fault/x_reset.log; echo "the reset simulation failed for another reason"; exit 1; \
+	fi
+
 # Clock skew and insertion delay, at SS and FF in sessions of their own
 CLOCK_ODB ?= $(BUILD)/final.odb
 CLOCK_SPEF ?=

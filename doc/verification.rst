@@ -251,6 +251,201 @@ pipeline has filled, because the pipeline flops have no reset of their own.
 The sign-off runs start from zeros and do not see it. The assertion is left
 as it is and the case is listed here.
 
+Gate-level checks
+-----------------
+
+Two simulations of the netlist cover what the RTL bench cannot see: the scan
+chains as they are stitched, and the control outputs after reset when every
+flop starts unknown. Both write the netlist of a database with OpenROAD's
+``write_verilog`` into ``build/malabo_ftr/gatesim``, leaving out the tap
+cells, and take the cell models from the kit's SS Liberty files through
+Yosys (``read_liberty`` without ``-lib``). Yosys gives no model for the
+clock gate, so ``tests/gatesim/clock_gate_cell.v`` models
+``ICGx1_ASAP7_75t_R`` as its statetable does, a latch that is open while
+``CLK`` is low followed by an AND. The SRAMs use the models in
+``rtl/models``. Cells have no delay.
+
+The database is ``build/malabo_ftr/final.odb`` unless you name another, and
+the scan reports are read from the ``reports`` folder beside it:
+
+.. code-block:: sh
+
+   make check-scan-shift GATESIM_ODB=build/malabo_ftr/10_cts.odb THREADS=4
+   make check-x-reset GATESIM_ODB=build/malabo_ftr/10_cts.odb THREADS=4
+
+Each target fails when its testbench does not print its pass line, also when
+the database, the report or a build step is missing.
+
+Scan shift
+~~~~~~~~~~
+
+``make check-scan-shift`` builds ``tests/gatesim/scan_shift_tb.sv`` with
+Verilator and shifts all eight chains at once with ``scan_en`` and
+``test_mode`` high and both resets released. In test mode the reset
+synchronizers pass the released pins through, so no register is held in
+reset, and ``scan_en`` opens every clock gate through its test enable.
+Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``fabric_clk``, both at
+the 10 ns shift period.
+
+The testbench reads each chain's stitched length, inversion and clock from
+``scan_chains.txt``. Every chain gets a pattern of its own: a lone one in
+24 bits of zeros and a lone zero in 24 bits of ones, which walk through
+every flop of the chain, then a 23-bit PRBS as long
+as the longest chain plus 64 bits, with a seed for each chain so that crossed
+chains cannot match. With the present chains the pattern is 1,059 bits and
+the shift 2,953 cycles, which finds a chain up to twice the longest one.
+After the shift the testbench searches for the one delay and polarity at
+which the whole pattern comes back at ``scan_out``. A chain passes when that
+delay equals its stitched length and the polarity its stitched inversion.
+The run ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+Verilator was chosen for speed. Its build took 56 s to 92 s on 4 threads,
+depending on the load of the machine, and the shift under a second, where Icarus Verilog needed 71 s for the shift alone
+on ``10_cts.odb``. Because Verilator is two-state, it cannot show an unknown
+flop. The same testbench under Icarus, four-state from unknown flops,
+returned every pattern bit of every chain as a known value on
+``10_cts.odb``.
+
+``make check-scan-shift-fault`` swaps the ``SI`` connections of the 100th
+and 300th flops of chain 3 in a copy of the database
+(``tests/faults/swap_scan_inputs.tcl``). Chain 3 then runs through flops 0
+to 99 and 300 to 946, and flops 100 to 299 form a loop of their own. The
+target passes only if the check fails on chain 3 alone with a measured
+length.
+
+Both targets were run as committed with this section, on the scan and clock
+tree databases of run route-2 (``9_scan.odb`` and ``10_cts.odb``), whose chains
+are those of run scan-1. Every chain came back as stitched on both:
+
+=======  ===========  =========  =============  ========
+chain    clock        stitched   measured       polarity
+=======  ===========  =========  =============  ========
+0        core_clk     946        946            true
+1 to 6   core_clk     947        947            inverted
+7        fabric_clk   105        105            inverted
+=======  ===========  =========  =============  ========
+
+.. code-block:: text
+
+   shifting 1059 pattern bits into every chain over 2953 cycles
+   PASS chain 3: pattern back after 947 cycles, inverted, as stitched
+   PASS chain 7: pattern back after 105 cycles, inverted, as stitched
+   SCAN SHIFT PASS: 8 chains
+
+The fault run on ``9_scan.odb`` failed as intended:
+
+.. code-block:: text
+
+   Swapped the scan inputs of g_lane\[1\].u_lane/store\[756\]$_DFFE_PP_ and u_coefficient_store/coefficients\[430\]$_DFF_P_ in chain 3 of 947 flops
+   FAIL chain 3: pattern back after 747 cycles, inverted, but stitched 947, inverted (0 unknown)
+   the scan shift simulation caught the swapped scan inputs
+
+The target took 85 s on ``9_scan.odb`` and 97 s on ``10_cts.odb``, and the
+fault target 88 s, all on 4 threads beside a global route on 8 threads. On
+a quieter machine they took 66 s, 73 s and 73 s. The check shifts only. It does not
+pulse ``scan_en`` low to capture, and it sees no timing, which the shift
+mode's SDC covers.
+
+Unknown state after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-x-reset`` runs ``tests/gatesim/x_reset_tb.sv`` with Icarus
+Verilog, four-state and with no initial values, so every flop, every clock
+gate latch and the SRAMs' read data start unknown. The testbench fails if
+the bank and coefficient SRAM models do not start unknown. Both clocks run
+from time zero at their functional periods (1.0 ns and 2.5 ns). Both resets
+are held for their minimum length of 40 ns and released together at
+40.3 ns, between clock edges. ``test_mode`` and ``scan_en`` are low, both
+streams and the AHB port are idle, and ``hready`` and ``m_layer_tready`` are
+high.
+
+Each control output is sampled at the falling edge of its clock in every
+cycle from a stated edge after the release, for 400 ns (400 ``core_clk`` and
+160 ``fabric_clk`` cycles), and fails if it is ever X or Z. The edges follow
+from the reset synchronizer, which releases in its two synchronizer flops at
+the first and second edges after the pin rises and in its two pipeline flops
+at the third and fourth, so that the domain leaves reset at the fifth edge
+(specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - from edge
+     - reason
+   * - ``s_slope_tready``, ``m_layer_tvalid``, ``m_layer_tlast``,
+       ``m_layer_tuser``
+     - ``core_clk``
+     - 5
+     - the core leaves reset at this edge, and these outputs come from
+       registers that the reset sets
+   * - ``hreadyout``, ``hresp``
+     - ``fabric_clk``
+     - 8
+     - the slave leaves reset at the fifth edge, a transfer held through the
+       reset gets its two ERROR cycles at the sixth and seventh, and
+       ``hresp`` falls at the eighth
+
+``m_layer_tdata``, ``hrdata`` and ``scan_out`` are data and are reported
+with their unknown bits, not judged.
+
+``make check-x-reset-fault`` gives the flop behind ``m_layer_tvalid`` its own
+state through an inverter in place of its reset logic, in a copy of the
+database (``tests/faults/unreset_layer_valid.tcl``), and passes only if the
+check names ``m_layer_tvalid``.
+
+Results
+~~~~~~~
+
+On ``9_scan.odb`` and ``10_cts.odb`` of run route-2 the check fails, on
+``hreadyout`` and ``hresp``. The four core outputs are known from the fifth
+edge on:
+
+.. code-block:: text
+
+   40.3 ns: both resets released
+   45.0 ns: core_clk edge 5 after release, checking from here
+     s_slope_tready  1
+     m_layer_tvalid  0
+     m_layer_tlast   0
+     m_layer_tuser   0
+   60.0 ns: fabric_clk edge 8 after release, checking from here
+     hreadyout       x
+     hresp           x
+   Data outputs, not judged: m_layer_tdata 256 of 256 bits unknown, hrdata 32 of 32, scan_out xxxx1xxx
+   FAIL hreadyout unknown in 160 of 160 checked cycles, first at 60.0 ns
+   FAIL hresp unknown in 160 of 160 checked cycles, first at 60.0 ns
+   X RESET FAIL: 2 of 6 control outputs unknown after reset
+
+The cause is in the AHB slave. Its data phase flops (``wait_q``,
+``held_q`` and ``hresp_q``) are not cleared by the reset, so that a transfer
+in its data phase keeps its wait states through the reset and ends with
+ERROR (specification, Resets). In reset each of them keeps its value or takes
+one chosen by ``wait_q`` and ``hresp_q``, so a flop that starts unknown
+stays unknown through the reset and after it, and ``hreadyout`` (the
+inverse of ``wait_q``) and ``hresp`` with it. A real circuit settles within
+three ``fabric_clk`` cycles after the release, and the interface says that
+the data phase state is undefined at power-up. An RTL simulation does not
+show the case either, because Icarus takes an unknown ``if`` condition as
+false and so leaves reset with the slave idle. The check is left failing
+until the slave's reset clears these flops in a way that keeps the held
+transfer. One way is to clear ``wait_q`` in reset while ``hready`` is high,
+because ``hready`` is low whenever a transfer to this slave is held in its
+data phase.
+
+The fault run on ``9_scan.odb`` added the line that the target looks for:
+
+.. code-block:: text
+
+   Holding u_layer_egress/m_layer_tvalid$_SDFFE_PP0P_ on its own state, without reset, behind m_layer_tvalid
+   FAIL m_layer_tvalid unknown in 400 of 400 checked cycles, first at 45.0 ns
+   the reset simulation caught the layer valid flop without reset
+
+The check took 16 s to 21 s and the fault target 15 s to 20 s. It runs idle and sends no
+traffic after the reset, so an unknown register inside the tile shows only
+where it reaches a checked output while the tile is idle.
+
 Not covered
 -----------
 
