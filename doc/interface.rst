@@ -93,11 +93,13 @@ Every other transfer crosses to the core, where the register block decodes
 the address, and has at least three wait states. A transfer that ends with
 ERROR because of its size, alignment or address changes nothing in the tile.
 
-The slave's data phase state is undefined at power-up. If it powers up
-looking like a held transfer, it keeps ``hreadyout`` low through the first
-fabric reset and then gives one ERROR response. A master sees only wait
-states before its first address phase is taken, so check ``hresp`` only in
-the data phases of transfers that you issued.
+The slave's data phase state is not reset, so that a transfer in its data
+phase keeps ``hreadyout`` low through a fabric reset and ends with ERROR.
+Such a transfer holds ``hready`` low, so the slave clears its data phase
+state in any reset cycle with ``hready`` high. With ``hready`` high during
+the fabric reset, as the interconnect drives it when no data phase is open,
+and no transfer taken, ``hreadyout`` is therefore high and ``hresp`` low from the second reset
+cycle on, whatever the power-up state.
 
 Registers
 ---------

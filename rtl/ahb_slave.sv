@@ -53,13 +53,14 @@ module ahb_slave (
 
   // Data phase state. A transfer in its data phase at reset keeps wait_q
   // through the reset and is marked by held_q for an ERROR at release, so no
-  // OKAY slips out. All zeros is idle, so a zero-initialized model starts clean.
+  // OKAY slips out. Such a transfer holds hready low, so with hready high in
+  // reset wait_q is cleared, which also settles a power-up state.
   always_ff @(posedge clk) begin
     if (reset) begin
       if (error_first) begin
         // Finish an ERROR response already begun
         wait_q <= 1'b0;
-      end else if (wait_q) begin
+      end else if (wait_q && !hready) begin
         held_q <= 1'b1;
       end else if (taken) begin
         wait_q <= 1'b1;
