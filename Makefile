@@ -203,7 +203,7 @@ clean-flow:
 # Sign-off from a clean checkout: the flow to GDS, the project's own checks on
 # the final database, then every check of the sign-off run. Every step runs,
 # and the target fails if any of them failed.
-OWN_CHECKS := check-final
+OWN_CHECKS := check-final check-scan-shift check-x-reset check-clocks
 
 .PHONY: signoff own-checks check-final
 signoff: gds

@@ -112,5 +112,7 @@ set congestion_iterations 10
 
 # Detailed route and fill
 set route_layers {M2 M7}
-set route_iterations 64
+# The router's later rounds only pay when it is converging, and each round
+# over a congested layout took minutes, so the rounds are bounded.
+set route_iterations 30
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
