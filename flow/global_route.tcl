@@ -34,19 +34,13 @@ global_route -congestion_report_file $report_dir/congestion_first.rpt -congestio
 estimate_parasitics -global_routing
 report_corners global_route_first
 
-# Repair slew and capacitance on the routed wires
-# Nets detoured by the router carried up to 60 fF from a x1 driver, with
-# slews over 400 ps, so placement's repair no longer holds. Incremental
-# routing starts only after each repair: started before, it rerouted at every
-# change, and repair_design had not finished its first pass in 35 minutes.
+# Free scan_en while repairing, as after the tree
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt -allow_congestion
-estimate_parasitics -global_routing
 
 # Repair setup, then hold with a margin, at both corners
+# Slew and capacitance are not repaired again here. repair_design on the
+# routed parasitics took over 40 minutes for 81,852 nets and had resized or
+# buffered only 440 of them by then (run route-6).
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
