@@ -532,3 +532,13 @@ synchronizer's first stage. ``scan_en`` selects the scan path and opens every
 clock gate through its test enable. ``test_mode`` makes each reset
 synchronizer pass its pin straight through. The scan ports are in the RTL with
 ``scan_out`` tied low, and the chains are stitched after placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 341c81f, whose last change cleared the AHB
+slave's data phase state in a reset cycle with ``hready`` high. That change
+came from the four-state gate-level simulation, which showed ``hreadyout``
+and ``hresp`` unknown after reset. From this commit on, an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+message must give it.
