@@ -503,17 +503,35 @@ Global route
 
 Signals are routed globally on M2 to M7, with M1 left to pin access, around
 the M7 keep-out stripes, which the router sees as blockages. Every layer is
-derated by 0.5. The router's extra iterations against overflow are bounded at
-10, and the non-default rule that the tree builder puts on the clock roots is
-taken off first, because the router otherwise gave it up three nets at a time
-and did not finish. The stage times setup and hold at SS and FF with
-parasitics from the routes and writes the guides, from which
-``make congestion`` draws the routing demand.
+derated by 0.25, the platform's own setting. The router's extra iterations
+against overflow are bounded at 10, and the non-default rule that the tree
+builder puts on the clock roots is taken off first, because the router
+otherwise gave it up three nets at a time and did not finish.
 
-Run ``route-3``, on the power grid from before run ``grid-2``, finished with a
-total overflow of 163,648 and 72% of the derated tracks used. The overflow fills the band between the bank groups and
-under the coefficient row, where the lanes and both crossbars are placed.
-With the detoured routes, the setup WNS at SS is -588.9 ps (-84,895.2 ps TNS)
-and the hold WNS at FF is -36.1 ps, so the design is not routable as placed.
-Removing the overflow is the next step, before any timing repair at this
-stage.
+The stage then repairs setup and hold at SS and FF on the routed parasitics,
+with ``scan_en`` freed as after the tree, legalizes the new cells and
+reroutes the nets that changed. Slew and capacitance are not repaired again,
+because ``repair_design`` on the routed parasitics took over 40 minutes and
+changed few nets. The stage writes the guides, from which ``make congestion``
+draws the routing demand.
+
+The SRAMs block M1 to M4, so M6 is the only horizontal layer across them. In
+every run so far most of the overflow is horizontal and lies over the macros:
+over the bank beside each bank group's inner channel, whose nets cross it to
+reach the centre, and along the coefficient SRAMs' pin edges. The band
+between the bank groups and under the coefficient row carries the rest.
+
+=======  =======================================  ========  =================
+run      change                                   overflow  setup WNS, SS
+=======  =======================================  ========  =================
+route-3  layers derated by 0.5                    163,648   -588.9 ps
+route-4  layers derated by 0.25                   7,402     -999.2 ps
+route-5  placement density 0.50                   12,823    -390.7 ps
+floor-1  bank groups in the south centre          20,364    -215.0 ps
+route-6  density 0.60, grid of run ``grid-2``     6,674     -495.2 ps
+=======  =======================================  ========  =================
+
+The figures are those of the first global route, before repair. Lowering the
+density spread logic into the strips beside the coefficient row, and moving
+the banks to the centre packed the lanes and both crossbars into one band, so
+both were dropped.

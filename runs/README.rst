@@ -30,6 +30,12 @@ route-2  8efa93f, work tree    global route, stopped [4]_   -0.7      -1.0      
 route-3  8efa93f, work tree    global route                 -588.9    -84,895.2   -36.1      163,648   --     9,887.4
 route-4  8efa93f, work tree    global route [6]_            -999.2    -236,270.7  -98.5      7,402     --     9,887.4
 ci-2     c3a5c55, clean        scan [5]_                    -35.9     -298.4      7.4        --        --     8,622.2
+route-5  570fe6a, clean        global route, stopped [7]_   -390.7    -124,663.9  -48.4      12,823    --     9,925.2
+route-6  22c6222, clean        global route, stopped [7]_   -495.2    -201,114.8  -102.4     6,674     --     9,887.4
+route-7  ff012a0, work tree    global route, stopped [8]_   -169.4    --          --         --        --     --
+floor-1  22c6222, work tree    global route, stopped [7]_   -215.0    -98,280.4   -49.0      20,364    --     10,010.1
+floor-2  3883fae, work tree    global route, stopped [7]_   -234.7    -28,684.7   -93.2      9,161     --     --
+floor-3  3883fae, work tree    global route, stopped [7]_   -446.5    -197,445.8  -94.4      2,733     --     --
 =======  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -38,6 +44,9 @@ ci-2     c3a5c55, clean        scan [5]_                    -35.9     -298.4    
 .. [4] figures after the clock tree, as global routing was stopped
 .. [5] the CI's own steps from a fresh clone, placement figures at 8 threads
 .. [6] the router's layer adjustment at 0.25 in place of 0.5
+.. [7] figures of the first global route, before repair
+.. [8] setup at SS after setup repair on the routed parasitics, stopped in
+   hold repair
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -82,4 +91,12 @@ route-3   overflow across the centre band, open
 route-4   most of the overflow comes from the 0.5 layer adjustment;
           timing worse, paths not read yet
 ci-2      the CI's steps pass from a fresh clone in 19 minutes
+route-5   density 0.50 spreads logic over the SRAMs' edges, more
+          overflow; incremental routing must start after repair
+route-6   repair_design on routed parasitics too slow; lane cells
+          found deep in the coefficient channels
+floor-1   banks in the south centre move the overflow to the centre
+floor-2   closing the coefficient channels pushes overflow onto the
+          banks
+floor-3   stacked bank pairs halve the overflow; candidate floorplan
 ========  ==========================================================
