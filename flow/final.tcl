@@ -11,7 +11,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Fill every gap in the rows
 # Decap cells are left out, because cells added after routing can break
 # spacing to the wires.
-filler_placement $fill_cells
+# Each threshold flavor's rows need fillers of their own implant (DPL-0050).
+set fillers {}
+foreach vt $vt_flavors {
+    foreach cell $fill_cells {
+        lappend fillers [regsub {_L$} $cell "_$vt"]
+    }
+}
+filler_placement $fillers
 connect_supplies
 check_supplies
 check_placement -verbose
