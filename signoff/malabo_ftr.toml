@@ -74,678 +74,690 @@ needs = ["build/malabo_ftr/8_place.odb"]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-    ["M9", 3.390, 7.970],
-    ["M9", 3.390, 13.970],
-    ["M9", 3.390, 19.970],
-    ["M9", 4.950, 7.970],
-    ["M9", 4.950, 13.970],
-    ["M9", 4.950, 19.970],
-    ["M9", 8.890, 7.970],
-    ["M9", 8.890, 13.970],
-    ["M9", 8.890, 19.970],
-    ["M9", 12.990, 7.970],
-    ["M9", 12.990, 13.970],
-    ["M9", 12.990, 19.970],
-    ["M9", 41.790, 7.970],
-    ["M9", 41.790, 13.970],
-    ["M9", 41.790, 19.970],
-    ["M9", 43.350, 7.970],
-    ["M9", 43.350, 13.970],
-    ["M9", 43.350, 19.970],
-    ["M9", 47.290, 7.970],
-    ["M9", 47.290, 13.970],
-    ["M9", 47.290, 19.970],
-    ["M9", 51.390, 7.970],
-    ["M9", 51.390, 13.970],
-    ["M9", 51.390, 19.970],
-    ["M9", 52.950, 7.970],
-    ["M9", 52.950, 13.970],
-    ["M9", 52.950, 19.970],
-    ["M9", 80.190, 7.970],
-    ["M9", 80.190, 13.970],
-    ["M9", 80.190, 19.970],
-    ["M9", 81.750, 7.970],
-    ["M9", 81.750, 13.970],
-    ["M9", 81.750, 19.970],
-    ["M9", 85.690, 7.970],
-    ["M9", 85.690, 13.970],
-    ["M9", 85.690, 19.970],
-    ["M9", 89.790, 7.970],
-    ["M9", 89.790, 13.970],
-    ["M9", 89.790, 19.970],
-    ["M9", 91.350, 7.970],
-    ["M9", 91.350, 13.970],
-    ["M9", 91.350, 19.970],
-    ["M9", 120.150, 7.970],
-    ["M9", 120.150, 13.970],
-    ["M9", 120.150, 19.970],
-    ["M9", 124.090, 7.970],
-    ["M9", 124.090, 13.970],
-    ["M9", 124.090, 19.970],
-    ["M9", 128.190, 7.970],
-    ["M9", 128.190, 13.970],
-    ["M9", 128.190, 19.970],
-    ["M9", 129.750, 7.970],
-    ["M9", 129.750, 13.970],
-    ["M9", 129.750, 19.970],
-    ["M9", 133.690, 7.970],
-    ["M9", 133.690, 13.970],
-    ["M9", 133.690, 19.970],
-    ["M9", 162.490, 7.970],
-    ["M9", 162.490, 13.970],
-    ["M9", 162.490, 19.970],
-    ["M9", 166.590, 7.970],
-    ["M9", 166.590, 13.970],
-    ["M9", 166.590, 19.970],
-    ["M9", 168.150, 7.970],
-    ["M9", 168.150, 13.970],
-    ["M9", 168.150, 19.970],
-    ["M9", 172.090, 7.970],
-    ["M9", 172.090, 13.970],
-    ["M9", 172.090, 19.970],
-    ["M9", 200.890, 7.970],
-    ["M9", 200.890, 13.970],
-    ["M9", 200.890, 19.970],
-    ["M9", 204.990, 7.970],
-    ["M9", 204.990, 13.970],
-    ["M9", 204.990, 19.970],
-    ["M9", 206.550, 7.970],
-    ["M9", 206.550, 13.970],
-    ["M9", 206.550, 19.970],
-    ["M9", 210.490, 7.970],
-    ["M9", 210.490, 13.970],
-    ["M9", 210.490, 19.970],
-    ["M9", 3.390, 47.970],
-    ["M9", 3.390, 53.970],
-    ["M9", 3.390, 59.970],
-    ["M9", 4.950, 47.970],
-    ["M9", 4.950, 53.970],
-    ["M9", 4.950, 59.970],
-    ["M9", 8.890, 47.970],
-    ["M9", 8.890, 53.970],
-    ["M9", 8.890, 59.970],
-    ["M9", 12.990, 47.970],
-    ["M9", 12.990, 53.970],
-    ["M9", 12.990, 59.970],
-    ["M9", 41.790, 47.970],
-    ["M9", 41.790, 53.970],
-    ["M9", 41.790, 59.970],
-    ["M9", 43.350, 47.970],
-    ["M9", 43.350, 53.970],
-    ["M9", 43.350, 59.970],
-    ["M9", 47.290, 47.970],
-    ["M9", 47.290, 53.970],
-    ["M9", 47.290, 59.970],
-    ["M9", 51.390, 47.970],
-    ["M9", 51.390, 53.970],
-    ["M9", 51.390, 59.970],
-    ["M9", 52.950, 47.970],
-    ["M9", 52.950, 53.970],
-    ["M9", 52.950, 59.970],
-    ["M9", 80.190, 47.970],
-    ["M9", 80.190, 53.970],
-    ["M9", 80.190, 59.970],
-    ["M9", 81.750, 47.970],
-    ["M9", 81.750, 53.970],
-    ["M9", 81.750, 59.970],
-    ["M9", 85.690, 47.970],
-    ["M9", 85.690, 53.970],
-    ["M9", 85.690, 59.970],
-    ["M9", 89.790, 47.970],
-    ["M9", 89.790, 53.970],
-    ["M9", 89.790, 59.970],
-    ["M9", 91.350, 47.970],
-    ["M9", 91.350, 53.970],
-    ["M9", 91.350, 59.970],
-    ["M9", 120.150, 47.970],
-    ["M9", 120.150, 53.970],
-    ["M9", 120.150, 59.970],
-    ["M9", 124.090, 47.970],
-    ["M9", 124.090, 53.970],
-    ["M9", 124.090, 59.970],
-    ["M9", 128.190, 47.970],
-    ["M9", 128.190, 53.970],
-    ["M9", 128.190, 59.970],
-    ["M9", 129.750, 47.970],
-    ["M9", 129.750, 53.970],
-    ["M9", 129.750, 59.970],
-    ["M9", 133.690, 47.970],
-    ["M9", 133.690, 53.970],
-    ["M9", 133.690, 59.970],
-    ["M9", 162.490, 47.970],
-    ["M9", 162.490, 53.970],
-    ["M9", 162.490, 59.970],
-    ["M9", 166.590, 47.970],
-    ["M9", 166.590, 53.970],
-    ["M9", 166.590, 59.970],
-    ["M9", 168.150, 47.970],
-    ["M9", 168.150, 53.970],
-    ["M9", 168.150, 59.970],
-    ["M9", 172.090, 47.970],
-    ["M9", 172.090, 53.970],
-    ["M9", 172.090, 59.970],
-    ["M9", 200.890, 47.970],
-    ["M9", 200.890, 53.970],
-    ["M9", 200.890, 59.970],
-    ["M9", 204.990, 47.970],
-    ["M9", 204.990, 53.970],
-    ["M9", 204.990, 59.970],
-    ["M9", 206.550, 47.970],
-    ["M9", 206.550, 53.970],
-    ["M9", 206.550, 59.970],
-    ["M9", 210.490, 47.970],
-    ["M9", 210.490, 53.970],
-    ["M9", 210.490, 59.970],
-    ["M9", 3.390, 87.970],
-    ["M9", 3.390, 93.970],
-    ["M9", 3.390, 99.970],
-    ["M9", 4.950, 87.970],
-    ["M9", 4.950, 93.970],
-    ["M9", 4.950, 99.970],
-    ["M9", 8.890, 87.970],
-    ["M9", 8.890, 93.970],
-    ["M9", 8.890, 99.970],
-    ["M9", 12.990, 87.970],
-    ["M9", 12.990, 93.970],
-    ["M9", 12.990, 99.970],
-    ["M9", 41.790, 87.970],
-    ["M9", 41.790, 93.970],
-    ["M9", 41.790, 99.970],
-    ["M9", 43.350, 87.970],
-    ["M9", 43.350, 93.970],
-    ["M9", 43.350, 99.970],
-    ["M9", 47.290, 87.970],
-    ["M9", 47.290, 93.970],
-    ["M9", 47.290, 99.970],
-    ["M9", 51.390, 87.970],
-    ["M9", 51.390, 93.970],
-    ["M9", 51.390, 99.970],
-    ["M9", 52.950, 87.970],
-    ["M9", 52.950, 93.970],
-    ["M9", 52.950, 99.970],
-    ["M9", 80.190, 87.970],
-    ["M9", 80.190, 93.970],
-    ["M9", 80.190, 99.970],
-    ["M9", 81.750, 87.970],
-    ["M9", 81.750, 93.970],
-    ["M9", 81.750, 99.970],
-    ["M9", 85.690, 87.970],
-    ["M9", 85.690, 93.970],
-    ["M9", 85.690, 99.970],
-    ["M9", 89.790, 87.970],
-    ["M9", 89.790, 93.970],
-    ["M9", 89.790, 99.970],
-    ["M9", 91.350, 87.970],
-    ["M9", 91.350, 93.970],
-    ["M9", 91.350, 99.970],
-    ["M9", 120.150, 87.970],
-    ["M9", 120.150, 93.970],
-    ["M9", 120.150, 99.970],
-    ["M9", 124.090, 87.970],
-    ["M9", 124.090, 93.970],
-    ["M9", 124.090, 99.970],
-    ["M9", 128.190, 87.970],
-    ["M9", 128.190, 93.970],
-    ["M9", 128.190, 99.970],
-    ["M9", 129.750, 87.970],
-    ["M9", 129.750, 93.970],
-    ["M9", 129.750, 99.970],
-    ["M9", 133.690, 87.970],
-    ["M9", 133.690, 93.970],
-    ["M9", 133.690, 99.970],
-    ["M9", 162.490, 87.970],
-    ["M9", 162.490, 93.970],
-    ["M9", 162.490, 99.970],
-    ["M9", 166.590, 87.970],
-    ["M9", 166.590, 93.970],
-    ["M9", 166.590, 99.970],
-    ["M9", 168.150, 87.970],
-    ["M9", 168.150, 93.970],
-    ["M9", 168.150, 99.970],
-    ["M9", 172.090, 87.970],
-    ["M9", 172.090, 93.970],
-    ["M9", 172.090, 99.970],
-    ["M9", 200.890, 87.970],
-    ["M9", 200.890, 93.970],
-    ["M9", 200.890, 99.970],
-    ["M9", 204.990, 87.970],
-    ["M9", 204.990, 93.970],
-    ["M9", 204.990, 99.970],
-    ["M9", 206.550, 87.970],
-    ["M9", 206.550, 93.970],
-    ["M9", 206.550, 99.970],
-    ["M9", 210.490, 87.970],
-    ["M9", 210.490, 93.970],
-    ["M9", 210.490, 99.970],
-    ["M9", 3.390, 127.970],
-    ["M9", 3.390, 133.970],
-    ["M9", 3.390, 139.970],
-    ["M9", 4.950, 127.970],
-    ["M9", 4.950, 133.970],
-    ["M9", 4.950, 139.970],
-    ["M9", 8.890, 127.970],
-    ["M9", 8.890, 133.970],
-    ["M9", 8.890, 139.970],
-    ["M9", 12.990, 127.970],
-    ["M9", 12.990, 133.970],
-    ["M9", 12.990, 139.970],
-    ["M9", 41.790, 127.970],
-    ["M9", 41.790, 133.970],
-    ["M9", 41.790, 139.970],
-    ["M9", 43.350, 127.970],
-    ["M9", 43.350, 133.970],
-    ["M9", 43.350, 139.970],
-    ["M9", 47.290, 127.970],
-    ["M9", 47.290, 133.970],
-    ["M9", 47.290, 139.970],
-    ["M9", 51.390, 127.970],
-    ["M9", 51.390, 133.970],
-    ["M9", 51.390, 139.970],
-    ["M9", 52.950, 127.970],
-    ["M9", 52.950, 133.970],
-    ["M9", 52.950, 139.970],
-    ["M9", 80.190, 127.970],
-    ["M9", 80.190, 133.970],
-    ["M9", 80.190, 139.970],
-    ["M9", 81.750, 127.970],
-    ["M9", 81.750, 133.970],
-    ["M9", 81.750, 139.970],
-    ["M9", 85.690, 127.970],
-    ["M9", 85.690, 133.970],
-    ["M9", 85.690, 139.970],
-    ["M9", 89.790, 127.970],
-    ["M9", 89.790, 133.970],
-    ["M9", 89.790, 139.970],
-    ["M9", 91.350, 127.970],
-    ["M9", 91.350, 133.970],
-    ["M9", 91.350, 139.970],
-    ["M9", 120.150, 127.970],
-    ["M9", 120.150, 133.970],
-    ["M9", 120.150, 139.970],
-    ["M9", 124.090, 127.970],
-    ["M9", 124.090, 133.970],
-    ["M9", 124.090, 139.970],
-    ["M9", 128.190, 127.970],
-    ["M9", 128.190, 133.970],
-    ["M9", 128.190, 139.970],
-    ["M9", 129.750, 127.970],
-    ["M9", 129.750, 133.970],
-    ["M9", 129.750, 139.970],
-    ["M9", 133.690, 127.970],
-    ["M9", 133.690, 133.970],
-    ["M9", 133.690, 139.970],
-    ["M9", 162.490, 127.970],
-    ["M9", 162.490, 133.970],
-    ["M9", 162.490, 139.970],
-    ["M9", 166.590, 127.970],
-    ["M9", 166.590, 133.970],
-    ["M9", 166.590, 139.970],
-    ["M9", 168.150, 127.970],
-    ["M9", 168.150, 133.970],
-    ["M9", 168.150, 139.970],
-    ["M9", 172.090, 127.970],
-    ["M9", 172.090, 133.970],
-    ["M9", 172.090, 139.970],
-    ["M9", 200.890, 127.970],
-    ["M9", 200.890, 133.970],
-    ["M9", 200.890, 139.970],
-    ["M9", 204.990, 127.970],
-    ["M9", 204.990, 133.970],
-    ["M9", 204.990, 139.970],
-    ["M9", 206.550, 127.970],
-    ["M9", 206.550, 133.970],
-    ["M9", 206.550, 139.970],
-    ["M9", 210.490, 127.970],
-    ["M9", 210.490, 133.970],
-    ["M9", 210.490, 139.970],
+    ["M9", 3.390, 8.240],
+    ["M9", 3.390, 14.240],
+    ["M9", 3.390, 20.240],
+    ["M9", 4.950, 8.240],
+    ["M9", 4.950, 14.240],
+    ["M9", 4.950, 20.240],
+    ["M9", 8.890, 8.240],
+    ["M9", 8.890, 14.240],
+    ["M9", 8.890, 20.240],
+    ["M9", 12.990, 8.240],
+    ["M9", 12.990, 14.240],
+    ["M9", 12.990, 20.240],
+    ["M9", 41.790, 8.240],
+    ["M9", 41.790, 14.240],
+    ["M9", 41.790, 20.240],
+    ["M9", 43.350, 8.240],
+    ["M9", 43.350, 14.240],
+    ["M9", 43.350, 20.240],
+    ["M9", 47.290, 8.240],
+    ["M9", 47.290, 14.240],
+    ["M9", 47.290, 20.240],
+    ["M9", 51.390, 8.240],
+    ["M9", 51.390, 14.240],
+    ["M9", 51.390, 20.240],
+    ["M9", 52.950, 8.240],
+    ["M9", 52.950, 14.240],
+    ["M9", 52.950, 20.240],
+    ["M9", 80.190, 8.240],
+    ["M9", 80.190, 14.240],
+    ["M9", 80.190, 20.240],
+    ["M9", 81.750, 8.240],
+    ["M9", 81.750, 14.240],
+    ["M9", 81.750, 20.240],
+    ["M9", 85.690, 8.240],
+    ["M9", 85.690, 14.240],
+    ["M9", 85.690, 20.240],
+    ["M9", 89.790, 8.240],
+    ["M9", 89.790, 14.240],
+    ["M9", 89.790, 20.240],
+    ["M9", 91.350, 8.240],
+    ["M9", 91.350, 14.240],
+    ["M9", 91.350, 20.240],
+    ["M9", 120.150, 8.240],
+    ["M9", 120.150, 14.240],
+    ["M9", 120.150, 20.240],
+    ["M9", 124.090, 8.240],
+    ["M9", 124.090, 14.240],
+    ["M9", 124.090, 20.240],
+    ["M9", 128.190, 8.240],
+    ["M9", 128.190, 14.240],
+    ["M9", 128.190, 20.240],
+    ["M9", 129.750, 8.240],
+    ["M9", 129.750, 14.240],
+    ["M9", 129.750, 20.240],
+    ["M9", 133.690, 8.240],
+    ["M9", 133.690, 14.240],
+    ["M9", 133.690, 20.240],
+    ["M9", 162.490, 8.240],
+    ["M9", 162.490, 14.240],
+    ["M9", 162.490, 20.240],
+    ["M9", 166.590, 8.240],
+    ["M9", 166.590, 14.240],
+    ["M9", 166.590, 20.240],
+    ["M9", 168.150, 8.240],
+    ["M9", 168.150, 14.240],
+    ["M9", 168.150, 20.240],
+    ["M9", 172.090, 8.240],
+    ["M9", 172.090, 14.240],
+    ["M9", 172.090, 20.240],
+    ["M9", 200.890, 8.240],
+    ["M9", 200.890, 14.240],
+    ["M9", 200.890, 20.240],
+    ["M9", 204.990, 8.240],
+    ["M9", 204.990, 14.240],
+    ["M9", 204.990, 20.240],
+    ["M9", 206.550, 8.240],
+    ["M9", 206.550, 14.240],
+    ["M9", 206.550, 20.240],
+    ["M9", 210.490, 8.240],
+    ["M9", 210.490, 14.240],
+    ["M9", 210.490, 20.240],
+    ["M9", 214.590, 8.240],
+    ["M9", 214.590, 14.240],
+    ["M9", 214.590, 20.240],
+    ["M9", 3.390, 48.240],
+    ["M9", 3.390, 54.240],
+    ["M9", 3.390, 60.240],
+    ["M9", 4.950, 48.240],
+    ["M9", 4.950, 54.240],
+    ["M9", 4.950, 60.240],
+    ["M9", 8.890, 48.240],
+    ["M9", 8.890, 54.240],
+    ["M9", 8.890, 60.240],
+    ["M9", 12.990, 48.240],
+    ["M9", 12.990, 54.240],
+    ["M9", 12.990, 60.240],
+    ["M9", 41.790, 48.240],
+    ["M9", 41.790, 54.240],
+    ["M9", 41.790, 60.240],
+    ["M9", 43.350, 48.240],
+    ["M9", 43.350, 54.240],
+    ["M9", 43.350, 60.240],
+    ["M9", 47.290, 48.240],
+    ["M9", 47.290, 54.240],
+    ["M9", 47.290, 60.240],
+    ["M9", 51.390, 48.240],
+    ["M9", 51.390, 54.240],
+    ["M9", 51.390, 60.240],
+    ["M9", 52.950, 48.240],
+    ["M9", 52.950, 54.240],
+    ["M9", 52.950, 60.240],
+    ["M9", 80.190, 48.240],
+    ["M9", 80.190, 54.240],
+    ["M9", 80.190, 60.240],
+    ["M9", 81.750, 48.240],
+    ["M9", 81.750, 54.240],
+    ["M9", 81.750, 60.240],
+    ["M9", 85.690, 48.240],
+    ["M9", 85.690, 54.240],
+    ["M9", 85.690, 60.240],
+    ["M9", 89.790, 48.240],
+    ["M9", 89.790, 54.240],
+    ["M9", 89.790, 60.240],
+    ["M9", 91.350, 48.240],
+    ["M9", 91.350, 54.240],
+    ["M9", 91.350, 60.240],
+    ["M9", 120.150, 48.240],
+    ["M9", 120.150, 54.240],
+    ["M9", 120.150, 60.240],
+    ["M9", 124.090, 48.240],
+    ["M9", 124.090, 54.240],
+    ["M9", 124.090, 60.240],
+    ["M9", 128.190, 48.240],
+    ["M9", 128.190, 54.240],
+    ["M9", 128.190, 60.240],
+    ["M9", 129.750, 48.240],
+    ["M9", 129.750, 54.240],
+    ["M9", 129.750, 60.240],
+    ["M9", 133.690, 48.240],
+    ["M9", 133.690, 54.240],
+    ["M9", 133.690, 60.240],
+    ["M9", 162.490, 48.240],
+    ["M9", 162.490, 54.240],
+    ["M9", 162.490, 60.240],
+    ["M9", 166.590, 48.240],
+    ["M9", 166.590, 54.240],
+    ["M9", 166.590, 60.240],
+    ["M9", 168.150, 48.240],
+    ["M9", 168.150, 54.240],
+    ["M9", 168.150, 60.240],
+    ["M9", 172.090, 48.240],
+    ["M9", 172.090, 54.240],
+    ["M9", 172.090, 60.240],
+    ["M9", 200.890, 48.240],
+    ["M9", 200.890, 54.240],
+    ["M9", 200.890, 60.240],
+    ["M9", 204.990, 48.240],
+    ["M9", 204.990, 54.240],
+    ["M9", 204.990, 60.240],
+    ["M9", 206.550, 48.240],
+    ["M9", 206.550, 54.240],
+    ["M9", 206.550, 60.240],
+    ["M9", 210.490, 48.240],
+    ["M9", 210.490, 54.240],
+    ["M9", 210.490, 60.240],
+    ["M9", 214.590, 48.240],
+    ["M9", 214.590, 54.240],
+    ["M9", 214.590, 60.240],
+    ["M9", 3.390, 88.240],
+    ["M9", 3.390, 94.240],
+    ["M9", 3.390, 100.240],
+    ["M9", 4.950, 88.240],
+    ["M9", 4.950, 94.240],
+    ["M9", 4.950, 100.240],
+    ["M9", 8.890, 88.240],
+    ["M9", 8.890, 94.240],
+    ["M9", 8.890, 100.240],
+    ["M9", 12.990, 88.240],
+    ["M9", 12.990, 94.240],
+    ["M9", 12.990, 100.240],
+    ["M9", 41.790, 88.240],
+    ["M9", 41.790, 94.240],
+    ["M9", 41.790, 100.240],
+    ["M9", 43.350, 88.240],
+    ["M9", 43.350, 94.240],
+    ["M9", 43.350, 100.240],
+    ["M9", 47.290, 88.240],
+    ["M9", 47.290, 94.240],
+    ["M9", 47.290, 100.240],
+    ["M9", 51.390, 88.240],
+    ["M9", 51.390, 94.240],
+    ["M9", 51.390, 100.240],
+    ["M9", 52.950, 88.240],
+    ["M9", 52.950, 94.240],
+    ["M9", 52.950, 100.240],
+    ["M9", 80.190, 88.240],
+    ["M9", 80.190, 94.240],
+    ["M9", 80.190, 100.240],
+    ["M9", 81.750, 88.240],
+    ["M9", 81.750, 94.240],
+    ["M9", 81.750, 100.240],
+    ["M9", 85.690, 88.240],
+    ["M9", 85.690, 94.240],
+    ["M9", 85.690, 100.240],
+    ["M9", 89.790, 88.240],
+    ["M9", 89.790, 94.240],
+    ["M9", 89.790, 100.240],
+    ["M9", 91.350, 88.240],
+    ["M9", 91.350, 94.240],
+    ["M9", 91.350, 100.240],
+    ["M9", 120.150, 88.240],
+    ["M9", 120.150, 94.240],
+    ["M9", 120.150, 100.240],
+    ["M9", 124.090, 88.240],
+    ["M9", 124.090, 94.240],
+    ["M9", 124.090, 100.240],
+    ["M9", 128.190, 88.240],
+    ["M9", 128.190, 94.240],
+    ["M9", 128.190, 100.240],
+    ["M9", 129.750, 88.240],
+    ["M9", 129.750, 94.240],
+    ["M9", 129.750, 100.240],
+    ["M9", 133.690, 88.240],
+    ["M9", 133.690, 94.240],
+    ["M9", 133.690, 100.240],
+    ["M9", 162.490, 88.240],
+    ["M9", 162.490, 94.240],
+    ["M9", 162.490, 100.240],
+    ["M9", 166.590, 88.240],
+    ["M9", 166.590, 94.240],
+    ["M9", 166.590, 100.240],
+    ["M9", 168.150, 88.240],
+    ["M9", 168.150, 94.240],
+    ["M9", 168.150, 100.240],
+    ["M9", 172.090, 88.240],
+    ["M9", 172.090, 94.240],
+    ["M9", 172.090, 100.240],
+    ["M9", 200.890, 88.240],
+    ["M9", 200.890, 94.240],
+    ["M9", 200.890, 100.240],
+    ["M9", 204.990, 88.240],
+    ["M9", 204.990, 94.240],
+    ["M9", 204.990, 100.240],
+    ["M9", 206.550, 88.240],
+    ["M9", 206.550, 94.240],
+    ["M9", 206.550, 100.240],
+    ["M9", 210.490, 88.240],
+    ["M9", 210.490, 94.240],
+    ["M9", 210.490, 100.240],
+    ["M9", 214.590, 88.240],
+    ["M9", 214.590, 94.240],
+    ["M9", 214.590, 100.240],
+    ["M9", 3.390, 128.240],
+    ["M9", 3.390, 134.240],
+    ["M9", 3.390, 140.240],
+    ["M9", 4.950, 128.240],
+    ["M9", 4.950, 134.240],
+    ["M9", 4.950, 140.240],
+    ["M9", 8.890, 128.240],
+    ["M9", 8.890, 134.240],
+    ["M9", 8.890, 140.240],
+    ["M9", 12.990, 128.240],
+    ["M9", 12.990, 134.240],
+    ["M9", 12.990, 140.240],
+    ["M9", 41.790, 128.240],
+    ["M9", 41.790, 134.240],
+    ["M9", 41.790, 140.240],
+    ["M9", 43.350, 128.240],
+    ["M9", 43.350, 134.240],
+    ["M9", 43.350, 140.240],
+    ["M9", 47.290, 128.240],
+    ["M9", 47.290, 134.240],
+    ["M9", 47.290, 140.240],
+    ["M9", 51.390, 128.240],
+    ["M9", 51.390, 134.240],
+    ["M9", 51.390, 140.240],
+    ["M9", 52.950, 128.240],
+    ["M9", 52.950, 134.240],
+    ["M9", 52.950, 140.240],
+    ["M9", 80.190, 128.240],
+    ["M9", 80.190, 134.240],
+    ["M9", 80.190, 140.240],
+    ["M9", 81.750, 128.240],
+    ["M9", 81.750, 134.240],
+    ["M9", 81.750, 140.240],
+    ["M9", 85.690, 128.240],
+    ["M9", 85.690, 134.240],
+    ["M9", 85.690, 140.240],
+    ["M9", 89.790, 128.240],
+    ["M9", 89.790, 134.240],
+    ["M9", 89.790, 140.240],
+    ["M9", 91.350, 128.240],
+    ["M9", 91.350, 134.240],
+    ["M9", 91.350, 140.240],
+    ["M9", 120.150, 128.240],
+    ["M9", 120.150, 134.240],
+    ["M9", 120.150, 140.240],
+    ["M9", 124.090, 128.240],
+    ["M9", 124.090, 134.240],
+    ["M9", 124.090, 140.240],
+    ["M9", 128.190, 128.240],
+    ["M9", 128.190, 134.240],
+    ["M9", 128.190, 140.240],
+    ["M9", 129.750, 128.240],
+    ["M9", 129.750, 134.240],
+    ["M9", 129.750, 140.240],
+    ["M9", 133.690, 128.240],
+    ["M9", 133.690, 134.240],
+    ["M9", 133.690, 140.240],
+    ["M9", 162.490, 128.240],
+    ["M9", 162.490, 134.240],
+    ["M9", 162.490, 140.240],
+    ["M9", 166.590, 128.240],
+    ["M9", 166.590, 134.240],
+    ["M9", 166.590, 140.240],
+    ["M9", 168.150, 128.240],
+    ["M9", 168.150, 134.240],
+    ["M9", 168.150, 140.240],
+    ["M9", 172.090, 128.240],
+    ["M9", 172.090, 134.240],
+    ["M9", 172.090, 140.240],
+    ["M9", 200.890, 128.240],
+    ["M9", 200.890, 134.240],
+    ["M9", 200.890, 140.240],
+    ["M9", 204.990, 128.240],
+    ["M9", 204.990, 134.240],
+    ["M9", 204.990, 140.240],
+    ["M9", 206.550, 128.240],
+    ["M9", 206.550, 134.240],
+    ["M9", 206.550, 140.240],
+    ["M9", 210.490, 128.240],
+    ["M9", 210.490, 134.240],
+    ["M9", 210.490, 140.240],
+    ["M9", 214.590, 128.240],
+    ["M9", 214.590, 134.240],
+    ["M9", 214.590, 140.240],
 ]
 sources.VSS = [
-    ["M9", 18.830, 27.970],
-    ["M9", 18.830, 33.970],
-    ["M9", 18.830, 39.970],
-    ["M9", 22.930, 27.970],
-    ["M9", 22.930, 33.970],
-    ["M9", 22.930, 39.970],
-    ["M9", 25.550, 27.970],
-    ["M9", 25.550, 33.970],
-    ["M9", 25.550, 39.970],
-    ["M9", 28.430, 27.970],
-    ["M9", 28.430, 33.970],
-    ["M9", 28.430, 39.970],
-    ["M9", 32.530, 27.970],
-    ["M9", 32.530, 33.970],
-    ["M9", 32.530, 39.970],
-    ["M9", 61.330, 27.970],
-    ["M9", 61.330, 33.970],
-    ["M9", 61.330, 39.970],
-    ["M9", 63.950, 27.970],
-    ["M9", 63.950, 33.970],
-    ["M9", 63.950, 39.970],
-    ["M9", 66.830, 27.970],
-    ["M9", 66.830, 33.970],
-    ["M9", 66.830, 39.970],
-    ["M9", 70.930, 27.970],
-    ["M9", 70.930, 33.970],
-    ["M9", 70.930, 39.970],
-    ["M9", 73.550, 27.970],
-    ["M9", 73.550, 33.970],
-    ["M9", 73.550, 39.970],
-    ["M9", 99.730, 27.970],
-    ["M9", 99.730, 33.970],
-    ["M9", 99.730, 39.970],
-    ["M9", 102.350, 27.970],
-    ["M9", 102.350, 33.970],
-    ["M9", 102.350, 39.970],
-    ["M9", 105.230, 27.970],
-    ["M9", 105.230, 33.970],
-    ["M9", 105.230, 39.970],
-    ["M9", 109.330, 27.970],
-    ["M9", 109.330, 33.970],
-    ["M9", 109.330, 39.970],
-    ["M9", 111.950, 27.970],
-    ["M9", 111.950, 33.970],
-    ["M9", 111.950, 39.970],
-    ["M9", 140.750, 27.970],
-    ["M9", 140.750, 33.970],
-    ["M9", 140.750, 39.970],
-    ["M9", 143.630, 27.970],
-    ["M9", 143.630, 33.970],
-    ["M9", 143.630, 39.970],
-    ["M9", 147.730, 27.970],
-    ["M9", 147.730, 33.970],
-    ["M9", 147.730, 39.970],
-    ["M9", 150.350, 27.970],
-    ["M9", 150.350, 33.970],
-    ["M9", 150.350, 39.970],
-    ["M9", 153.230, 27.970],
-    ["M9", 153.230, 33.970],
-    ["M9", 153.230, 39.970],
-    ["M9", 179.150, 27.970],
-    ["M9", 179.150, 33.970],
-    ["M9", 179.150, 39.970],
-    ["M9", 182.030, 27.970],
-    ["M9", 182.030, 33.970],
-    ["M9", 182.030, 39.970],
-    ["M9", 186.130, 27.970],
-    ["M9", 186.130, 33.970],
-    ["M9", 186.130, 39.970],
-    ["M9", 188.750, 27.970],
-    ["M9", 188.750, 33.970],
-    ["M9", 188.750, 39.970],
-    ["M9", 191.630, 27.970],
-    ["M9", 191.630, 33.970],
-    ["M9", 191.630, 39.970],
-    ["M9", 220.430, 27.970],
-    ["M9", 220.430, 33.970],
-    ["M9", 220.430, 39.970],
-    ["M9", 224.530, 27.970],
-    ["M9", 224.530, 33.970],
-    ["M9", 224.530, 39.970],
-    ["M9", 227.150, 27.970],
-    ["M9", 227.150, 33.970],
-    ["M9", 227.150, 39.970],
-    ["M9", 230.030, 27.970],
-    ["M9", 230.030, 33.970],
-    ["M9", 230.030, 39.970],
-    ["M9", 18.830, 67.970],
-    ["M9", 18.830, 73.970],
-    ["M9", 18.830, 79.970],
-    ["M9", 22.930, 67.970],
-    ["M9", 22.930, 73.970],
-    ["M9", 22.930, 79.970],
-    ["M9", 25.550, 67.970],
-    ["M9", 25.550, 73.970],
-    ["M9", 25.550, 79.970],
-    ["M9", 28.430, 67.970],
-    ["M9", 28.430, 73.970],
-    ["M9", 28.430, 79.970],
-    ["M9", 32.530, 67.970],
-    ["M9", 32.530, 73.970],
-    ["M9", 32.530, 79.970],
-    ["M9", 61.330, 67.970],
-    ["M9", 61.330, 73.970],
-    ["M9", 61.330, 79.970],
-    ["M9", 63.950, 67.970],
-    ["M9", 63.950, 73.970],
-    ["M9", 63.950, 79.970],
-    ["M9", 66.830, 67.970],
-    ["M9", 66.830, 73.970],
-    ["M9", 66.830, 79.970],
-    ["M9", 70.930, 67.970],
-    ["M9", 70.930, 73.970],
-    ["M9", 70.930, 79.970],
-    ["M9", 73.550, 67.970],
-    ["M9", 73.550, 73.970],
-    ["M9", 73.550, 79.970],
-    ["M9", 99.730, 67.970],
-    ["M9", 99.730, 73.970],
-    ["M9", 99.730, 79.970],
-    ["M9", 102.350, 67.970],
-    ["M9", 102.350, 73.970],
-    ["M9", 102.350, 79.970],
-    ["M9", 105.230, 67.970],
-    ["M9", 105.230, 73.970],
-    ["M9", 105.230, 79.970],
-    ["M9", 109.330, 67.970],
-    ["M9", 109.330, 73.970],
-    ["M9", 109.330, 79.970],
-    ["M9", 111.950, 67.970],
-    ["M9", 111.950, 73.970],
-    ["M9", 111.950, 79.970],
-    ["M9", 140.750, 67.970],
-    ["M9", 140.750, 73.970],
-    ["M9", 140.750, 79.970],
-    ["M9", 143.630, 67.970],
-    ["M9", 143.630, 73.970],
-    ["M9", 143.630, 79.970],
-    ["M9", 147.730, 67.970],
-    ["M9", 147.730, 73.970],
-    ["M9", 147.730, 79.970],
-    ["M9", 150.350, 67.970],
-    ["M9", 150.350, 73.970],
-    ["M9", 150.350, 79.970],
-    ["M9", 153.230, 67.970],
-    ["M9", 153.230, 73.970],
-    ["M9", 153.230, 79.970],
-    ["M9", 179.150, 67.970],
-    ["M9", 179.150, 73.970],
-    ["M9", 179.150, 79.970],
-    ["M9", 182.030, 67.970],
-    ["M9", 182.030, 73.970],
-    ["M9", 182.030, 79.970],
-    ["M9", 186.130, 67.970],
-    ["M9", 186.130, 73.970],
-    ["M9", 186.130, 79.970],
-    ["M9", 188.750, 67.970],
-    ["M9", 188.750, 73.970],
-    ["M9", 188.750, 79.970],
-    ["M9", 191.630, 67.970],
-    ["M9", 191.630, 73.970],
-    ["M9", 191.630, 79.970],
-    ["M9", 220.430, 67.970],
-    ["M9", 220.430, 73.970],
-    ["M9", 220.430, 79.970],
-    ["M9", 224.530, 67.970],
-    ["M9", 224.530, 73.970],
-    ["M9", 224.530, 79.970],
-    ["M9", 227.150, 67.970],
-    ["M9", 227.150, 73.970],
-    ["M9", 227.150, 79.970],
-    ["M9", 230.030, 67.970],
-    ["M9", 230.030, 73.970],
-    ["M9", 230.030, 79.970],
-    ["M9", 18.830, 107.970],
-    ["M9", 18.830, 113.970],
-    ["M9", 18.830, 119.970],
-    ["M9", 22.930, 107.970],
-    ["M9", 22.930, 113.970],
-    ["M9", 22.930, 119.970],
-    ["M9", 25.550, 107.970],
-    ["M9", 25.550, 113.970],
-    ["M9", 25.550, 119.970],
-    ["M9", 28.430, 107.970],
-    ["M9", 28.430, 113.970],
-    ["M9", 28.430, 119.970],
-    ["M9", 32.530, 107.970],
-    ["M9", 32.530, 113.970],
-    ["M9", 32.530, 119.970],
-    ["M9", 61.330, 107.970],
-    ["M9", 61.330, 113.970],
-    ["M9", 61.330, 119.970],
-    ["M9", 63.950, 107.970],
-    ["M9", 63.950, 113.970],
-    ["M9", 63.950, 119.970],
-    ["M9", 66.830, 107.970],
-    ["M9", 66.830, 113.970],
-    ["M9", 66.830, 119.970],
-    ["M9", 70.930, 107.970],
-    ["M9", 70.930, 113.970],
-    ["M9", 70.930, 119.970],
-    ["M9", 73.550, 107.970],
-    ["M9", 73.550, 113.970],
-    ["M9", 73.550, 119.970],
-    ["M9", 99.730, 107.970],
-    ["M9", 99.730, 113.970],
-    ["M9", 99.730, 119.970],
-    ["M9", 102.350, 107.970],
-    ["M9", 102.350, 113.970],
-    ["M9", 102.350, 119.970],
-    ["M9", 105.230, 107.970],
-    ["M9", 105.230, 113.970],
-    ["M9", 105.230, 119.970],
-    ["M9", 109.330, 107.970],
-    ["M9", 109.330, 113.970],
-    ["M9", 109.330, 119.970],
-    ["M9", 111.950, 107.970],
-    ["M9", 111.950, 113.970],
-    ["M9", 111.950, 119.970],
-    ["M9", 140.750, 107.970],
-    ["M9", 140.750, 113.970],
-    ["M9", 140.750, 119.970],
-    ["M9", 143.630, 107.970],
-    ["M9", 143.630, 113.970],
-    ["M9", 143.630, 119.970],
-    ["M9", 147.730, 107.970],
-    ["M9", 147.730, 113.970],
-    ["M9", 147.730, 119.970],
-    ["M9", 150.350, 107.970],
-    ["M9", 150.350, 113.970],
-    ["M9", 150.350, 119.970],
-    ["M9", 153.230, 107.970],
-    ["M9", 153.230, 113.970],
-    ["M9", 153.230, 119.970],
-    ["M9", 179.150, 107.970],
-    ["M9", 179.150, 113.970],
-    ["M9", 179.150, 119.970],
-    ["M9", 182.030, 107.970],
-    ["M9", 182.030, 113.970],
-    ["M9", 182.030, 119.970],
-    ["M9", 186.130, 107.970],
-    ["M9", 186.130, 113.970],
-    ["M9", 186.130, 119.970],
-    ["M9", 188.750, 107.970],
-    ["M9", 188.750, 113.970],
-    ["M9", 188.750, 119.970],
-    ["M9", 191.630, 107.970],
-    ["M9", 191.630, 113.970],
-    ["M9", 191.630, 119.970],
-    ["M9", 220.430, 107.970],
-    ["M9", 220.430, 113.970],
-    ["M9", 220.430, 119.970],
-    ["M9", 224.530, 107.970],
-    ["M9", 224.530, 113.970],
-    ["M9", 224.530, 119.970],
-    ["M9", 227.150, 107.970],
-    ["M9", 227.150, 113.970],
-    ["M9", 227.150, 119.970],
-    ["M9", 230.030, 107.970],
-    ["M9", 230.030, 113.970],
-    ["M9", 230.030, 119.970],
-    ["M9", 18.830, 147.970],
-    ["M9", 18.830, 153.970],
-    ["M9", 18.830, 159.970],
-    ["M9", 22.930, 147.970],
-    ["M9", 22.930, 153.970],
-    ["M9", 22.930, 159.970],
-    ["M9", 25.550, 147.970],
-    ["M9", 25.550, 153.970],
-    ["M9", 25.550, 159.970],
-    ["M9", 28.430, 147.970],
-    ["M9", 28.430, 153.970],
-    ["M9", 28.430, 159.970],
-    ["M9", 32.530, 147.970],
-    ["M9", 32.530, 153.970],
-    ["M9", 32.530, 159.970],
-    ["M9", 61.330, 147.970],
-    ["M9", 61.330, 153.970],
-    ["M9", 61.330, 159.970],
-    ["M9", 63.950, 147.970],
-    ["M9", 63.950, 153.970],
-    ["M9", 63.950, 159.970],
-    ["M9", 66.830, 147.970],
-    ["M9", 66.830, 153.970],
-    ["M9", 66.830, 159.970],
-    ["M9", 70.930, 147.970],
-    ["M9", 70.930, 153.970],
-    ["M9", 70.930, 159.970],
-    ["M9", 73.550, 147.970],
-    ["M9", 73.550, 153.970],
-    ["M9", 73.550, 159.970],
-    ["M9", 99.730, 147.970],
-    ["M9", 99.730, 153.970],
-    ["M9", 99.730, 159.970],
-    ["M9", 102.350, 147.970],
-    ["M9", 102.350, 153.970],
-    ["M9", 102.350, 159.970],
-    ["M9", 105.230, 147.970],
-    ["M9", 105.230, 153.970],
-    ["M9", 105.230, 159.970],
-    ["M9", 109.330, 147.970],
-    ["M9", 109.330, 153.970],
-    ["M9", 109.330, 159.970],
-    ["M9", 111.950, 147.970],
-    ["M9", 111.950, 153.970],
-    ["M9", 111.950, 159.970],
-    ["M9", 140.750, 147.970],
-    ["M9", 140.750, 153.970],
-    ["M9", 140.750, 159.970],
-    ["M9", 143.630, 147.970],
-    ["M9", 143.630, 153.970],
-    ["M9", 143.630, 159.970],
-    ["M9", 147.730, 147.970],
-    ["M9", 147.730, 153.970],
-    ["M9", 147.730, 159.970],
-    ["M9", 150.350, 147.970],
-    ["M9", 150.350, 153.970],
-    ["M9", 150.350, 159.970],
-    ["M9", 153.230, 147.970],
-    ["M9", 153.230, 153.970],
-    ["M9", 153.230, 159.970],
-    ["M9", 179.150, 147.970],
-    ["M9", 179.150, 153.970],
-    ["M9", 179.150, 159.970],
-    ["M9", 182.030, 147.970],
-    ["M9", 182.030, 153.970],
-    ["M9", 182.030, 159.970],
-    ["M9", 186.130, 147.970],
-    ["M9", 186.130, 153.970],
-    ["M9", 186.130, 159.970],
-    ["M9", 188.750, 147.970],
-    ["M9", 188.750, 153.970],
-    ["M9", 188.750, 159.970],
-    ["M9", 191.630, 147.970],
-    ["M9", 191.630, 153.970],
-    ["M9", 191.630, 159.970],
-    ["M9", 220.430, 147.970],
-    ["M9", 220.430, 153.970],
-    ["M9", 220.430, 159.970],
-    ["M9", 224.530, 147.970],
-    ["M9", 224.530, 153.970],
-    ["M9", 224.530, 159.970],
-    ["M9", 227.150, 147.970],
-    ["M9", 227.150, 153.970],
-    ["M9", 227.150, 159.970],
-    ["M9", 230.030, 147.970],
-    ["M9", 230.030, 153.970],
-    ["M9", 230.030, 159.970],
+    ["M9", 18.830, 28.240],
+    ["M9", 18.830, 34.240],
+    ["M9", 18.830, 40.240],
+    ["M9", 22.930, 28.240],
+    ["M9", 22.930, 34.240],
+    ["M9", 22.930, 40.240],
+    ["M9", 25.550, 28.240],
+    ["M9", 25.550, 34.240],
+    ["M9", 25.550, 40.240],
+    ["M9", 28.430, 28.240],
+    ["M9", 28.430, 34.240],
+    ["M9", 28.430, 40.240],
+    ["M9", 32.530, 28.240],
+    ["M9", 32.530, 34.240],
+    ["M9", 32.530, 40.240],
+    ["M9", 61.330, 28.240],
+    ["M9", 61.330, 34.240],
+    ["M9", 61.330, 40.240],
+    ["M9", 63.950, 28.240],
+    ["M9", 63.950, 34.240],
+    ["M9", 63.950, 40.240],
+    ["M9", 66.830, 28.240],
+    ["M9", 66.830, 34.240],
+    ["M9", 66.830, 40.240],
+    ["M9", 70.930, 28.240],
+    ["M9", 70.930, 34.240],
+    ["M9", 70.930, 40.240],
+    ["M9", 73.550, 28.240],
+    ["M9", 73.550, 34.240],
+    ["M9", 73.550, 40.240],
+    ["M9", 99.730, 28.240],
+    ["M9", 99.730, 34.240],
+    ["M9", 99.730, 40.240],
+    ["M9", 102.350, 28.240],
+    ["M9", 102.350, 34.240],
+    ["M9", 102.350, 40.240],
+    ["M9", 105.230, 28.240],
+    ["M9", 105.230, 34.240],
+    ["M9", 105.230, 40.240],
+    ["M9", 109.330, 28.240],
+    ["M9", 109.330, 34.240],
+    ["M9", 109.330, 40.240],
+    ["M9", 111.950, 28.240],
+    ["M9", 111.950, 34.240],
+    ["M9", 111.950, 40.240],
+    ["M9", 140.750, 28.240],
+    ["M9", 140.750, 34.240],
+    ["M9", 140.750, 40.240],
+    ["M9", 143.630, 28.240],
+    ["M9", 143.630, 34.240],
+    ["M9", 143.630, 40.240],
+    ["M9", 147.730, 28.240],
+    ["M9", 147.730, 34.240],
+    ["M9", 147.730, 40.240],
+    ["M9", 150.350, 28.240],
+    ["M9", 150.350, 34.240],
+    ["M9", 150.350, 40.240],
+    ["M9", 153.230, 28.240],
+    ["M9", 153.230, 34.240],
+    ["M9", 153.230, 40.240],
+    ["M9", 179.150, 28.240],
+    ["M9", 179.150, 34.240],
+    ["M9", 179.150, 40.240],
+    ["M9", 182.030, 28.240],
+    ["M9", 182.030, 34.240],
+    ["M9", 182.030, 40.240],
+    ["M9", 186.130, 28.240],
+    ["M9", 186.130, 34.240],
+    ["M9", 186.130, 40.240],
+    ["M9", 188.750, 28.240],
+    ["M9", 188.750, 34.240],
+    ["M9", 188.750, 40.240],
+    ["M9", 191.630, 28.240],
+    ["M9", 191.630, 34.240],
+    ["M9", 191.630, 40.240],
+    ["M9", 220.430, 28.240],
+    ["M9", 220.430, 34.240],
+    ["M9", 220.430, 40.240],
+    ["M9", 224.530, 28.240],
+    ["M9", 224.530, 34.240],
+    ["M9", 224.530, 40.240],
+    ["M9", 227.150, 28.240],
+    ["M9", 227.150, 34.240],
+    ["M9", 227.150, 40.240],
+    ["M9", 230.030, 28.240],
+    ["M9", 230.030, 34.240],
+    ["M9", 230.030, 40.240],
+    ["M9", 18.830, 68.240],
+    ["M9", 18.830, 74.240],
+    ["M9", 18.830, 80.240],
+    ["M9", 22.930, 68.240],
+    ["M9", 22.930, 74.240],
+    ["M9", 22.930, 80.240],
+    ["M9", 25.550, 68.240],
+    ["M9", 25.550, 74.240],
+    ["M9", 25.550, 80.240],
+    ["M9", 28.430, 68.240],
+    ["M9", 28.430, 74.240],
+    ["M9", 28.430, 80.240],
+    ["M9", 32.530, 68.240],
+    ["M9", 32.530, 74.240],
+    ["M9", 32.530, 80.240],
+    ["M9", 61.330, 68.240],
+    ["M9", 61.330, 74.240],
+    ["M9", 61.330, 80.240],
+    ["M9", 63.950, 68.240],
+    ["M9", 63.950, 74.240],
+    ["M9", 63.950, 80.240],
+    ["M9", 66.830, 68.240],
+    ["M9", 66.830, 74.240],
+    ["M9", 66.830, 80.240],
+    ["M9", 70.930, 68.240],
+    ["M9", 70.930, 74.240],
+    ["M9", 70.930, 80.240],
+    ["M9", 73.550, 68.240],
+    ["M9", 73.550, 74.240],
+    ["M9", 73.550, 80.240],
+    ["M9", 99.730, 68.240],
+    ["M9", 99.730, 74.240],
+    ["M9", 99.730, 80.240],
+    ["M9", 102.350, 68.240],
+    ["M9", 102.350, 74.240],
+    ["M9", 102.350, 80.240],
+    ["M9", 105.230, 68.240],
+    ["M9", 105.230, 74.240],
+    ["M9", 105.230, 80.240],
+    ["M9", 109.330, 68.240],
+    ["M9", 109.330, 74.240],
+    ["M9", 109.330, 80.240],
+    ["M9", 111.950, 68.240],
+    ["M9", 111.950, 74.240],
+    ["M9", 111.950, 80.240],
+    ["M9", 140.750, 68.240],
+    ["M9", 140.750, 74.240],
+    ["M9", 140.750, 80.240],
+    ["M9", 143.630, 68.240],
+    ["M9", 143.630, 74.240],
+    ["M9", 143.630, 80.240],
+    ["M9", 147.730, 68.240],
+    ["M9", 147.730, 74.240],
+    ["M9", 147.730, 80.240],
+    ["M9", 150.350, 68.240],
+    ["M9", 150.350, 74.240],
+    ["M9", 150.350, 80.240],
+    ["M9", 153.230, 68.240],
+    ["M9", 153.230, 74.240],
+    ["M9", 153.230, 80.240],
+    ["M9", 179.150, 68.240],
+    ["M9", 179.150, 74.240],
+    ["M9", 179.150, 80.240],
+    ["M9", 182.030, 68.240],
+    ["M9", 182.030, 74.240],
+    ["M9", 182.030, 80.240],
+    ["M9", 186.130, 68.240],
+    ["M9", 186.130, 74.240],
+    ["M9", 186.130, 80.240],
+    ["M9", 188.750, 68.240],
+    ["M9", 188.750, 74.240],
+    ["M9", 188.750, 80.240],
+    ["M9", 191.630, 68.240],
+    ["M9", 191.630, 74.240],
+    ["M9", 191.630, 80.240],
+    ["M9", 220.430, 68.240],
+    ["M9", 220.430, 74.240],
+    ["M9", 220.430, 80.240],
+    ["M9", 224.530, 68.240],
+    ["M9", 224.530, 74.240],
+    ["M9", 224.530, 80.240],
+    ["M9", 227.150, 68.240],
+    ["M9", 227.150, 74.240],
+    ["M9", 227.150, 80.240],
+    ["M9", 230.030, 68.240],
+    ["M9", 230.030, 74.240],
+    ["M9", 230.030, 80.240],
+    ["M9", 18.830, 108.240],
+    ["M9", 18.830, 114.240],
+    ["M9", 18.830, 120.240],
+    ["M9", 22.930, 108.240],
+    ["M9", 22.930, 114.240],
+    ["M9", 22.930, 120.240],
+    ["M9", 25.550, 108.240],
+    ["M9", 25.550, 114.240],
+    ["M9", 25.550, 120.240],
+    ["M9", 28.430, 108.240],
+    ["M9", 28.430, 114.240],
+    ["M9", 28.430, 120.240],
+    ["M9", 32.530, 108.240],
+    ["M9", 32.530, 114.240],
+    ["M9", 32.530, 120.240],
+    ["M9", 61.330, 108.240],
+    ["M9", 61.330, 114.240],
+    ["M9", 61.330, 120.240],
+    ["M9", 63.950, 108.240],
+    ["M9", 63.950, 114.240],
+    ["M9", 63.950, 120.240],
+    ["M9", 66.830, 108.240],
+    ["M9", 66.830, 114.240],
+    ["M9", 66.830, 120.240],
+    ["M9", 70.930, 108.240],
+    ["M9", 70.930, 114.240],
+    ["M9", 70.930, 120.240],
+    ["M9", 73.550, 108.240],
+    ["M9", 73.550, 114.240],
+    ["M9", 73.550, 120.240],
+    ["M9", 99.730, 108.240],
+    ["M9", 99.730, 114.240],
+    ["M9", 99.730, 120.240],
+    ["M9", 102.350, 108.240],
+    ["M9", 102.350, 114.240],
+    ["M9", 102.350, 120.240],
+    ["M9", 105.230, 108.240],
+    ["M9", 105.230, 114.240],
+    ["M9", 105.230, 120.240],
+    ["M9", 109.330, 108.240],
+    ["M9", 109.330, 114.240],
+    ["M9", 109.330, 120.240],
+    ["M9", 111.950, 108.240],
+    ["M9", 111.950, 114.240],
+    ["M9", 111.950, 120.240],
+    ["M9", 140.750, 108.240],
+    ["M9", 140.750, 114.240],
+    ["M9", 140.750, 120.240],
+    ["M9", 143.630, 108.240],
+    ["M9", 143.630, 114.240],
+    ["M9", 143.630, 120.240],
+    ["M9", 147.730, 108.240],
+    ["M9", 147.730, 114.240],
+    ["M9", 147.730, 120.240],
+    ["M9", 150.350, 108.240],
+    ["M9", 150.350, 114.240],
+    ["M9", 150.350, 120.240],
+    ["M9", 153.230, 108.240],
+    ["M9", 153.230, 114.240],
+    ["M9", 153.230, 120.240],
+    ["M9", 179.150, 108.240],
+    ["M9", 179.150, 114.240],
+    ["M9", 179.150, 120.240],
+    ["M9", 182.030, 108.240],
+    ["M9", 182.030, 114.240],
+    ["M9", 182.030, 120.240],
+    ["M9", 186.130, 108.240],
+    ["M9", 186.130, 114.240],
+    ["M9", 186.130, 120.240],
+    ["M9", 188.750, 108.240],
+    ["M9", 188.750, 114.240],
+    ["M9", 188.750, 120.240],
+    ["M9", 191.630, 108.240],
+    ["M9", 191.630, 114.240],
+    ["M9", 191.630, 120.240],
+    ["M9", 220.430, 108.240],
+    ["M9", 220.430, 114.240],
+    ["M9", 220.430, 120.240],
+    ["M9", 224.530, 108.240],
+    ["M9", 224.530, 114.240],
+    ["M9", 224.530, 120.240],
+    ["M9", 227.150, 108.240],
+    ["M9", 227.150, 114.240],
+    ["M9", 227.150, 120.240],
+    ["M9", 230.030, 108.240],
+    ["M9", 230.030, 114.240],
+    ["M9", 230.030, 120.240],
+    ["M9", 18.830, 148.240],
+    ["M9", 18.830, 154.240],
+    ["M9", 18.830, 160.240],
+    ["M9", 22.930, 148.240],
+    ["M9", 22.930, 154.240],
+    ["M9", 22.930, 160.240],
+    ["M9", 25.550, 148.240],
+    ["M9", 25.550, 154.240],
+    ["M9", 25.550, 160.240],
+    ["M9", 28.430, 148.240],
+    ["M9", 28.430, 154.240],
+    ["M9", 28.430, 160.240],
+    ["M9", 32.530, 148.240],
+    ["M9", 32.530, 154.240],
+    ["M9", 32.530, 160.240],
+    ["M9", 61.330, 148.240],
+    ["M9", 61.330, 154.240],
+    ["M9", 61.330, 160.240],
+    ["M9", 63.950, 148.240],
+    ["M9", 63.950, 154.240],
+    ["M9", 63.950, 160.240],
+    ["M9", 66.830, 148.240],
+    ["M9", 66.830, 154.240],
+    ["M9", 66.830, 160.240],
+    ["M9", 70.930, 148.240],
+    ["M9", 70.930, 154.240],
+    ["M9", 70.930, 160.240],
+    ["M9", 73.550, 148.240],
+    ["M9", 73.550, 154.240],
+    ["M9", 73.550, 160.240],
+    ["M9", 99.730, 148.240],
+    ["M9", 99.730, 154.240],
+    ["M9", 99.730, 160.240],
+    ["M9", 102.350, 148.240],
+    ["M9", 102.350, 154.240],
+    ["M9", 102.350, 160.240],
+    ["M9", 105.230, 148.240],
+    ["M9", 105.230, 154.240],
+    ["M9", 105.230, 160.240],
+    ["M9", 109.330, 148.240],
+    ["M9", 109.330, 154.240],
+    ["M9", 109.330, 160.240],
+    ["M9", 111.950, 148.240],
+    ["M9", 111.950, 154.240],
+    ["M9", 111.950, 160.240],
+    ["M9", 140.750, 148.240],
+    ["M9", 140.750, 154.240],
+    ["M9", 140.750, 160.240],
+    ["M9", 143.630, 148.240],
+    ["M9", 143.630, 154.240],
+    ["M9", 143.630, 160.240],
+    ["M9", 147.730, 148.240],
+    ["M9", 147.730, 154.240],
+    ["M9", 147.730, 160.240],
+    ["M9", 150.350, 148.240],
+    ["M9", 150.350, 154.240],
+    ["M9", 150.350, 160.240],
+    ["M9", 153.230, 148.240],
+    ["M9", 153.230, 154.240],
+    ["M9", 153.230, 160.240],
+    ["M9", 179.150, 148.240],
+    ["M9", 179.150, 154.240],
+    ["M9", 179.150, 160.240],
+    ["M9", 182.030, 148.240],
+    ["M9", 182.030, 154.240],
+    ["M9", 182.030, 160.240],
+    ["M9", 186.130, 148.240],
+    ["M9", 186.130, 154.240],
+    ["M9", 186.130, 160.240],
+    ["M9", 188.750, 148.240],
+    ["M9", 188.750, 154.240],
+    ["M9", 188.750, 160.240],
+    ["M9", 191.630, 148.240],
+    ["M9", 191.630, 154.240],
+    ["M9", 191.630, 160.240],
+    ["M9", 220.430, 148.240],
+    ["M9", 220.430, 154.240],
+    ["M9", 220.430, 160.240],
+    ["M9", 224.530, 148.240],
+    ["M9", 224.530, 154.240],
+    ["M9", 224.530, 160.240],
+    ["M9", 227.150, 148.240],
+    ["M9", 227.150, 154.240],
+    ["M9", 227.150, 160.240],
+    ["M9", 230.030, 148.240],
+    ["M9", 230.030, 154.240],
+    ["M9", 230.030, 160.240],
 ]
