@@ -36,6 +36,7 @@ route-7  ff012a0, work tree    global route, stopped [8]_   -169.4    --        
 floor-1  22c6222, work tree    global route, stopped [7]_   -215.0    -98,280.4   -49.0      20,364    --     10,010.1
 floor-2  3883fae, work tree    global route, stopped [7]_   -234.7    -28,684.7   -93.2      9,161     --     --
 floor-3  3883fae, work tree    global route, stopped [7]_   -446.5    -197,445.8  -94.4      2,733     --     --
+pass-1   0319eaa, clean        sign-off [9]_                -126.8    --          -6.4       5,962     9,142  10,011.2
 =======  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -47,6 +48,8 @@ floor-3  3883fae, work tree    global route, stopped [7]_   -446.5    -197,445.8
 .. [7] figures of the first global route, before repair
 .. [8] setup at SS after setup repair on the routed parasitics, stopped in
    hold repair
+.. [9] ``make signoff`` from a fresh clone; slack and DRC from the sign-off
+   run, overflow from the first global route, two router rounds
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -99,4 +102,7 @@ floor-1   banks in the south centre move the overflow to the centre
 floor-2   closing the coefficient channels pushes overflow onto the
           banks
 floor-3   stacked bank pairs halve the overflow; candidate floorplan
+pass-1    first GDS and full sign-off run, SIGNOFF FAIL with 14 checks
+          failing only on stale pending rows; routing, DRC, LVS and
+          slack open
 ========  ==========================================================
