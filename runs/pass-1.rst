@@ -67,8 +67,10 @@ Those rows are removed, so gate-level simulation, equivalence, crossings,
 placement, macros, grid, antennas, power, drop, corners, parasitics and the
 constraint checks passed on this layout. ``faults`` failed because
 ``make check-floorplan`` failed without the fault, on the stale feed points,
-and ``record`` wrote ``runs/signoff.csv``. The open checks, with the tool's
-own lines:
+and ``record`` wrote ``runs/signoff.csv``. ``structure`` failed on the
+unread ``htrans[0]``, which is now listed under ``[[allow]]`` with its reason;
+``signoff run --only structure`` then passed on the same layout. The open
+checks, with the tool's own lines:
 
 .. code-block:: text
 

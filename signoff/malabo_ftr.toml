@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with scan_out tied low; flops are swapped to scan flops and stitched into chains after placement"
 
+# SEQ is taken like NONSEQ, so the slave reads only htrans[1]
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave takes SEQ like NONSEQ, as the interface document's AHB-Lite section states, so htrans[0] carries nothing it uses"
+
 # Resets
 [[crossing]]
 scheme = "reset"
