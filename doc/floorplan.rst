@@ -498,6 +498,11 @@ drive its 25 fF clock pin. The worst bank read is therefore launched 84 ps after
 operand store is clocked, and that path met only after repair, with 0.3 ps to
 spare. ``fabric_clk`` meets every limit.
 
+On ``final.odb`` of run pass-1, with parasitics estimated from placement,
+``core_clk`` fails again: register skew 121.6 ps at SS and 82.7 ps at FF,
+latest sink 549.8 ps at SS, and every coefficient SRAM and banks 0 and 1 over
+30 ps after the register mean at SS (up to 105.2 ps). ``fabric_clk`` passes.
+
 Global route
 ------------
 

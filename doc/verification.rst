@@ -460,3 +460,14 @@ These behaviours are specified but not checked by the bench:
   written in the cycle of a frame start,
 * ``ZERO_MODES`` of the ECO revision,
 * scan, which has its own shift simulation.
+
+Final database of run pass-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran both checks on ``final.odb`` of run pass-1, whose RTL
+clears the AHB slave's data phase in reset while ``hready`` is high. Every
+chain came back after its stitched length and polarity (946 true, six of 947
+inverted, 105 inverted). In the four-state run every control output was known
+from the first checked cycle, with ``hreadyout`` 1 and ``hresp`` 0, so the
+unknown AHB outputs of run route-2 are gone. ``m_layer_tdata`` and ``hrdata``
+stay unknown after an idle reset, as data outputs may.
