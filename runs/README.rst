@@ -36,6 +36,7 @@ route-7  ff012a0, work tree    global route, stopped [8]_   -169.4    --        
 floor-1  22c6222, work tree    global route, stopped [7]_   -215.0    -98,280.4   -49.0      20,364    --     10,010.1
 floor-2  3883fae, work tree    global route, stopped [7]_   -234.7    -28,684.7   -93.2      9,161     --     --
 floor-3  3883fae, work tree    global route, stopped [7]_   -446.5    -197,445.8  -94.4      2,733     --     --
+ci-3     0cae800, clean        scan [5]_                    --        --          --         --        --     --
 pass-1   0319eaa, clean        sign-off [9]_                -126.8    --          -6.4       5,962     9,142  10,011.2
 =======  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
@@ -102,6 +103,8 @@ floor-1   banks in the south centre move the overflow to the centre
 floor-2   closing the coefficient channels pushes overflow onto the
           banks
 floor-3   stacked bank pairs halve the overflow; candidate floorplan
+ci-3      the CI's steps pass from a fresh clone with an empty HOME
+          at the frozen RTL, in 26 min 21 s
 pass-1    first GDS and full sign-off run, SIGNOFF FAIL with 14 checks
           failing only on stale pending rows; routing, DRC, LVS and
           slack open
