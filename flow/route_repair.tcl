@@ -138,6 +138,17 @@ foreach name [dict keys $places_before] {
 }
 puts "Repair added $added cells, resized or moved $changed and removed $removed"
 
+# Name the masters of the removed cells, so that the count can be read
+set removed_masters {}
+foreach name [dict keys $places_before] {
+    if {![dict exists $places_after $name]} {
+        dict incr removed_masters [lindex [dict get $places_before $name] 0]
+    }
+}
+dict for {master count} $removed_masters {
+    puts "Removed $count cells of $master"
+}
+
 # Destroy the wires of every net whose pins changed or moved
 proc destroy_wires {nets} {
     set destroyed 0
