@@ -202,3 +202,29 @@ proc repair_ties {} {
         repair_tie_fanout $library/$cell/$port
     }
 }
+
+# Time the scan ports for hold, as the shift constraints budget them
+# The functional constraints hold scan_in at 0 and give the scan ports no
+# budget, so hold repair never saw them, and sign-off of run rel-3 found shift
+# hold 116.7 ps short at SS from scan_in[3] to its first flop, which is clocked
+# 100 ps after the register mean. While scan_en is free for hold repair, the
+# scan ports get the shift constraints' minimum budgets: 0 ps outside, from the
+# mean register arrival of their clock (fabric_clk for chain 7, core_clk for
+# the others). Setup is left untimed on them, as the functional mode leaves it.
+proc time_scan_ports_for_hold {} {
+    unset_case_analysis [get_ports {scan_in[*]}]
+    set core [at_mean_arrival core_clk]
+    set fabric [at_mean_arrival fabric_clk]
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set outside [expr {$chain == 7 ? $fabric : $core}]
+        set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+    }
+}
+
+# Put the scan ports back as the functional constraints have them
+proc untime_scan_ports {} {
+    unset_input_delay -min [get_ports {scan_in[*]}]
+    unset_output_delay -min [get_ports {scan_out[*]}]
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}

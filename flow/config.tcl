@@ -71,7 +71,11 @@ set coefficient_channel 20.0
 set stripe_period 9.6
 set keep_out_width 3.2
 # M9 pairs per period (VDD left edge, width, gap to the VSS strap)
-set strap_pairs {{3.24 0.3 0.04} {4.5 0.9 0.5} {8.74 0.3 0.04}}
+# One pair of 1.8 um straps, 1.0 um apart, in each gap between the keep-outs.
+# Three pairs (0.3, 0.9 and 0.3 um wide) put a via stack of each net under
+# every strap at every rail, six stack columns a period, and the router left
+# a third of its markers of run rel-3 against those stacks.
+set strap_pairs {{4.1 1.8 1.0}}
 set m8_pitch 5.6
 set m8_width 1.8
 set m8_vdd_offset 1.4

@@ -730,7 +730,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # at FF, so a second pass follows on the placed cells.
 detailed_placement
 estimate_parasitics -placement
+time_scan_ports_for_hold
 repair_timing -hold -hold_margin $hold_margin -verbose
+untime_scan_ports
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize and check

@@ -46,7 +46,9 @@ unset_case_analysis [get_ports scan_en]
 # routed parasitics took over 40 minutes for 81,852 nets and had resized or
 # buffered only 440 of them by then (run route-6).
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
+time_scan_ports_for_hold
 repair_timing -hold -hold_margin $hold_margin -verbose
+untime_scan_ports
 file delete -force $report_dir/congestion.rpt
 global_route -start_incremental
 detailed_placement

@@ -16,9 +16,11 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M9 straps, with via stacks from M9 down to the M2 rails
-# Every gap between the M7 keep-out stripes holds three VDD and VSS pairs, so no
-# via stack enters a stripe. The narrow pairs at the gap edges give the row ends
-# beside the channels a stack of each net, and the wide pair carries the current.
+# Every gap between the M7 keep-out stripes holds one VDD and VSS pair, so no
+# via stack enters a stripe and each rail gets a stack of each net every
+# stripe period (9.6 um). Every rail segment, those in the channels included,
+# is at least one period long or lies under a pair (checked on the grid of
+# this stage: no rail of either net without a stack).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

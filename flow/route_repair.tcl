@@ -95,7 +95,9 @@ repair_ties
 # extracted again.
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
+time_scan_ports_for_hold
 repair_timing -hold -hold_margin $hold_margin -verbose
+untime_scan_ports
 set_case_analysis 0 [get_ports scan_en]
 report_repair route_repair_estimated
 

@@ -164,6 +164,26 @@ close $report
 close $order_file
 puts [exec cat $report_dir/scan_chains.txt]
 
+# Buffer each scan input between its port and its first flop
+# buffer_ports leaves out inputs under case analysis, and the functional
+# constraints hold scan_in at 0, so sign-off of run rel-3 found all eight scan
+# inputs meeting a flop with no buffer between. Each buffer starts inside the
+# core beside its pin and is legalized below.
+set core [$block getCoreArea]
+set scan_buffers 0
+for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [$bterm getNet]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell [lindex $min_buffer 0] -net [get_nets [$net getName]] \
+        -location [list [um $x] [um $y]] -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+    incr scan_buffers
+}
+puts "Buffered $scan_buffers scan inputs"
+
 # Buffer scan_en and the new loads, then legalize the wider flops
 # Repair skips a net held constant, so scan_en is freed for it. Left with
 # 6,745 pins, it stopped global routing (GRT-0229).
