@@ -79,7 +79,11 @@ set strap_pairs {{4.1 1.8 1.0}}
 set m8_pitch 5.6
 set m8_width 1.8
 set m8_vdd_offset 1.4
-set m8_clearance 0.05
+# A hole in an M8 strap around the other net's stack stands 0.13 um clear of
+# it. At 0.05 um the deck's spacing rules for short M8 edges (60 nm for edges
+# of 60 to 80 nm, 80 nm for 80 to 120 nm, 120 nm up to 500 nm) failed at
+# sign-off of run rel-3 (M8.S.4 and M8.S.5).
+set m8_clearance 0.13
 set bump_pitch 40.0
 set pad_size 16.0
 
