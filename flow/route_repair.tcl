@@ -86,9 +86,6 @@ global_route -start_incremental
 # Free scan_en while repairing, as at global route
 unset_case_analysis [get_ports scan_en]
 
-# Give each load of a tie cell a tie cell of its own
-repair_ties
-
 # Repair slew, capacitance and fanout, then setup, then hold with a margin
 # Repair times the nets that it changes without wires (EST-0027), so the
 # figures after it are optimistic on those nets until they are routed and
