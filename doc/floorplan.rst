@@ -153,44 +153,46 @@ M1, M2  horizontal  rails on every row boundary, 0.018 um
 M8      horizontal  straps 1.8 um wide every 5.6 um for each net, VDD centred
                     1.4 um above the core's bottom edge and VSS 2.8 um above
                     VDD, across the whole core width, SRAMs included
-M9      vertical    three VDD and VSS pairs in each 9.6 um period between the
-                    M7 keep-outs, with left edges at 3.24 and 3.58 um (0.3 um
-                    wide), 4.5 and 5.9 um (0.9 um wide) and 8.74 and 9.08 um
-                    (0.3 um wide), VDD first in each pair
+M9      vertical    one VDD and VSS pair in each 9.6 um period between the
+                    M7 keep-outs, 1.8 um wide and 1.0 um apart, with left
+                    edges at 4.1 um (VDD) and 6.9 um (VSS)
 ======  ==========  ============================================================
 
 Via stacks join the M9 straps to the M2 rails of their net and to the SRAMs'
 M4 supply pins, with a cut pitch of 0.114 um. The stacks stay inside the gaps
 between the keep-outs, so no supply shape reaches M7 inside a stripe. Each
-stack is at most two cuts wide, whatever the width of its strap. Stacks as
-wide as their straps covered 3.0 um of each period and took 28.8% of the M3,
-28.5% of the M5 and 29.0% of the M7 tracks in a band across the centre of the
-logic. Two cuts wide they take 9.1%, 8.9% and 9.4% (the power grid stage
-of commit 5af5d5a and with the limit, measured on its database). A stack
-carries only the few microamps of its rail segment, or about 10 uA for one of
-the roughly 550 stacks of each net over a coefficient SRAM, so two cuts drop
-well under a millivolt. Every
-bank, and every channel row between two banks, lies under all six straps of
-one period. This is why the bank channels are 11.64 um and why both bank
-groups need the same phase to the strap period.
+stack is at most two cuts wide, whatever the width of its strap, so each rail
+has one stack of each net every 9.6 um.
 
-The narrow pairs serve the row ends. Rows stop 2.16 um short of every macro,
-and in the coefficient channels a row can end less than 0.8 um into a gap (the
-rows between the first two coefficient SRAMs end 0.72 um east of a
-keep-out). A stack of each net must fit in that width, or the cells at the
-row end draw their current through several microns of rail, at about 28 ohm
-per um for M1 and M2 together. M9 straps under 0.5 um wide may stand 0.04 um
-apart, so both nets fit. Straps from 0.5 to 1 um wide need 0.5 um, which is
-the spacing of the wide pair. The wide pair carries most of the current along
-the straps.
+The stacks are what the signal router must pass, on every layer from M3 to
+M7. Three pairs a period (0.3, 0.9 and 0.3 um wide) put six stack columns in
+each period. On the route of run rel-3, 3,946 of the 12,310 markers left after
+four rounds were against VDD or VSS, most of them shorts on M3 and spacing on
+M3 and M6 beside a stack. One pair a period cuts the stacks to a third. On the
+power grid stage of commit 599ab80, in a window of 100 x 50 um across the
+centre of the logic, supply shapes cover 0.3% of M3 (1.0% with three pairs),
+0.6% of M5 (1.9%) and 0.5% of M7 (1.5%), and the VDD rails carry 9,340 V2 cuts
+(28,392). Every rail of both nets still has a stack.
+
+A stack carries only its rail segment's current. At about 1.2 uA per um of row
+and 28 ohm per um for M1 and M2 together, a 9.6 um segment fed at both ends
+drops about 0.4 mV at its middle, and a row end 8 um beyond its last stack
+about 1 mV. A clock gate at a row end, which draws up to about 35 uA, adds
+several millivolts there. Every bank and every channel row between two banks
+lies under one pair, which is why the bank channels are 11.64 um and why both
+bank groups need the same phase to the strap period. Straps of 1 um or more
+must stand 1.0 um apart on M9, and at 1.8 um a strap stays under 1.805 um,
+from which a via to M9 needs two cuts.
 
 The M8 straps spread the current sideways between the bump columns and over
 the SRAMs, whose pins otherwise feed a single M9 strap of each net. pdngen
 builds no stack under an M8 strap of its own grid, so the flow draws the M8
 straps after the stacks. Each strap joins every stack of its own net that it
-crosses and leaves a hole 0.05 um larger than each stack of the other net, so
-no rail or SRAM pin loses its stack. At 1.8 um a strap stays under the 2 um
-maximum width of M8 and under 1.805 um, from which a via to M8 needs two cuts,
+crosses and leaves a hole 0.13 um larger than each stack of the other net, so
+no rail or SRAM pin loses its stack. The deck wants 60 to 120 nm of space
+beside M8 edges of 60 to 500 nm, the size of a stack's landing, and holes
+only 0.05 um larger failed M8.S.4 and M8.S.5 at sign-off of run rel-3. At
+1.8 um a strap stays under the 2 um maximum width of M8 and under 1.805 um,
 and the 1.0 um between straps meets the spacing of straps 1 um wide or more.
 
 The power grid stage writes the feed points in two forms: one square source a
