@@ -162,6 +162,28 @@ check-x-reset-fault:
 		cat $(BUILD)/fault/x_reset.log; echo "the reset simulation failed for another reason"; exit 1; \
 	fi
 
+# Proof that the mutant which survives the bench in a lane's store gate
+# changes no output. A patch makes the faulty copy, and -F 0 stops a patch that
+# no longer fits the frozen RTL.
+FORMAL := $(BUILD)/formal
+.PHONY: prove-mutants prove-mutants-fault
+
+prove-mutants:
+	@echo "proving that an open store half gate loads nothing new (lane)"
+	sby -f -d $(FORMAL)/lane_half_write tests/formal/lane_half_write.sby proof
+
+prove-mutants-fault:
+	@mkdir -p $(FORMAL)/fault
+	patch -s -F 0 -o $(FORMAL)/fault/lane.sv rtl/lane.sv tests/formal/row_term_cleared.patch
+	@echo "proving the store gate property on a half gate that misses row loads"
+	@if sby -f -d $(FORMAL)/lane_half_write_fault tests/formal/lane_half_write.sby fault > $(FORMAL)/fault/lane_half_write.log 2>&1; then \
+		echo "the store gate proof passed a half gate that misses row loads"; exit 1; \
+	elif grep -q "failed assertion .*closed_half" $(FORMAL)/fault/lane_half_write.log; then \
+		grep "failed assertion" $(FORMAL)/fault/lane_half_write.log; echo "the store gate proof caught the half gate that misses row loads"; \
+	else \
+		cat $(FORMAL)/fault/lane_half_write.log; echo "the store gate proof failed for another reason"; exit 1; \
+	fi
+
 # Clock skew and insertion delay, at SS and FF in sessions of their own
 CLOCK_ODB ?= $(BUILD)/final.odb
 CLOCK_SPEF ?=
