@@ -162,19 +162,24 @@ check-x-reset-fault:
 		cat $(BUILD)/fault/x_reset.log; echo "the reset simulation failed for another reason"; exit 1; \
 	fi
 
-# Proof that the mutant which survives the bench in a lane's store gate
-# changes no output. A patch makes the faulty copy, and -F 0 stops a patch that
-# no longer fits the frozen RTL.
+# Proofs that the two mutants which survive the bench change no output of
+# their block. Patches make the mutated copies, and -F 0 stops a patch that no
+# longer fits the frozen RTL.
 FORMAL := $(BUILD)/formal
 .PHONY: prove-mutants prove-mutants-fault
 
 prove-mutants:
+	@mkdir -p $(FORMAL)/proof
+	patch -s -F 0 -o $(FORMAL)/proof/coefficient_store_mutant.sv rtl/coefficient_store.sv tests/formal/host_write_inverted.patch
 	@echo "proving that an open store half gate loads nothing new (lane)"
 	sby -f -d $(FORMAL)/lane_half_write tests/formal/lane_half_write.sby proof
+	@echo "proving the inverted host write flag equivalent (coefficient_store)"
+	sby -f -d $(FORMAL)/host_write tests/formal/host_write.sby proof
 
 prove-mutants-fault:
 	@mkdir -p $(FORMAL)/fault
 	patch -s -F 0 -o $(FORMAL)/fault/lane.sv rtl/lane.sv tests/formal/row_term_cleared.patch
+	patch -s -F 0 -o $(FORMAL)/fault/coefficient_store_mutant.sv rtl/coefficient_store.sv tests/formal/host_write_output_inverted.patch
 	@echo "proving the store gate property on a half gate that misses row loads"
 	@if sby -f -d $(FORMAL)/lane_half_write_fault tests/formal/lane_half_write.sby fault > $(FORMAL)/fault/lane_half_write.log 2>&1; then \
 		echo "the store gate proof passed a half gate that misses row loads"; exit 1; \
@@ -182,6 +187,14 @@ prove-mutants-fault:
 		grep "failed assertion" $(FORMAL)/fault/lane_half_write.log; echo "the store gate proof caught the half gate that misses row loads"; \
 	else \
 		cat $(FORMAL)/fault/lane_half_write.log; echo "the store gate proof failed for another reason"; exit 1; \
+	fi
+	@echo "proving equivalence of a host write flag whose output alone is inverted"
+	@if sby -f -d $(FORMAL)/host_write_fault tests/formal/host_write.sby fault > $(FORMAL)/fault/host_write.log 2>&1; then \
+		echo "the host write proof passed a flag whose output alone is inverted"; exit 1; \
+	elif grep -q "failed assertion .*_equal" $(FORMAL)/fault/host_write.log; then \
+		grep "failed assertion" $(FORMAL)/fault/host_write.log; echo "the host write proof caught the flag whose output alone is inverted"; \
+	else \
+		cat $(FORMAL)/fault/host_write.log; echo "the host write proof failed for another reason"; exit 1; \
 	fi
 
 # Clock skew and insertion delay, at SS and FF in sessions of their own
