@@ -229,18 +229,9 @@ difference at the ports for any of them yet.
 The CI's checks (``--only lock,design,bench,coverage,mutants``) on commit
 8efa93f, after the sequencer's controls were registered, passed with 100% of
 lines and branches and 28 of 30 mutants and 18 of 20 in control logic
-caught. Its two survivors were read in the mutated netlist, and neither can
-change an output:
-
-* ``rtl/lane.sv:205``, the row-load term of a store half's clock-gate enable
-  stuck at 1. The gate then opens in more cycles, but every store entry
-  loads only under its own write enable, so the extra edges change nothing.
-  The proof that would have set it aside did not finish.
-* ``rtl/coefficient_store.sv:97``, ``host_write`` inverted. The mutation
-  inverts the register's output and, through the hold path, its stored value
-  on every cycle that it holds. The flag is loaded in ``HOST_IDLE`` and read
-  in ``HOST_CAPTURE`` after exactly one held cycle in ``HOST_READ``, so the
-  two inversions cancel in every access.
+caught. Its two survivors, in a lane's store gate and in the coefficient
+store's host write flag, are the ones that run rel-3 left too. Both are
+proved to change no output (see Mutant proofs below).
 
 The survivors of the earlier draw in the ingest and the lane adder have not
 been analysed yet and stay open.
@@ -250,6 +241,143 @@ power-up state this assertion can fire in the first cycles, before the reset
 pipeline has filled, because the pipeline flops have no reset of their own.
 The sign-off runs start from zeros and do not see it. The assertion is left
 as it is and the case is listed here.
+
+Mutant proofs
+-------------
+
+Two mutants of the sign-off's draw survive every bench run, and both lie in
+control logic. A mutant that changes no output cannot be caught by any test
+at the ports, so each of them is answered with a proof that it changes no
+output of its block, and therefore none of the tile. The sign-off's mutant
+check still counts both as survivors.
+
+====================================  ==========================================  ==========================================
+place                                 change                                      why no output changes
+====================================  ==========================================  ==========================================
+``rtl/lane.sv`` line 205              the row-load term of lane 1's               the half's clock gate opens in more
+                                      ``half_write`` stuck at 1                   cycles, and in each of them every entry
+                                                                                  of the half loads its own value
+``rtl/coefficient_store.sv`` line 97  the ``host_write`` register inverted, for   the flag is loaded in ``HOST_IDLE``,
+                                      the state machine and for its own hold      held once in ``HOST_READ`` and read in
+                                      path                                        ``HOST_CAPTURE``, so the two inversions
+                                                                                  cancel
+====================================  ==========================================  ==========================================
+
+The proofs use SymbiYosys with the ``abc pdr`` engine, in ``multiclock`` mode
+so that the clock gates keep their gated clocks. Each ``clock_gate`` contains
+the kit cell model of the gate-level checks
+(``tests/gatesim/clock_gate_cell.v``). You run them from the project's root,
+each proof in its own folder under ``build/malabo_ftr/formal``:
+
+.. code-block:: sh
+
+   make prove-mutants
+   make prove-mutants-fault
+
+``make prove-mutants`` fails unless both proofs pass, and also when a tool,
+a file or a patch is missing or a patch no longer fits the RTL.
+
+Store gate proof
+~~~~~~~~~~~~~~~~
+
+``tests/formal/lane_half_write_proof.sv`` instantiates one ``lane`` with
+every input free. Its state is arbitrary at the start, and ``reset`` is
+held for the first four ``core_clk`` edges, which loads every pipeline
+register through its open gate. From then on two properties are proved in
+every step:
+
+* in each of the pipeline stages 2 to 5, the two destinations of a
+  butterfly lie in one store half, unless the stage holds a reconstruction,
+* while ``half_write`` of a half is low, the next value of every entry of
+  that half (``entry_next``) equals its present value (``closed_half``).
+
+The first property is what the second needs for the lower butterfly result.
+The mutant opens the gate of a half only in cycles in which ``half_write``
+is low and reset is not asserted, and the second property says that every
+entry of the half then loads its own value. The store of the mutated lane
+therefore follows that of the frozen lane in every cycle, and so does every
+output. The proof holds for either half and for any lane, so it does not
+depend on which of the two terms the draw mutated. The lane's own assertion
+on the issue order is removed for the proof, because it holds only for the
+job timing of the sequencer, which the proof leaves free.
+
+Host write proof
+~~~~~~~~~~~~~~~~
+
+``tests/formal/host_write_proof.sv`` runs the frozen ``coefficient_store``
+beside a copy that ``tests/formal/host_write_inverted.patch`` makes with the
+mutation, on the same free inputs and from zeros. The six SRAMs are cut out,
+and their read data is free in every step and the same in both copies. The
+proof shows that the outputs of the two copies (``coefficient_done``,
+``coefficient_read_data`` and ``coefficients``) and their SRAM pins (chip
+enables, write enables, address and write data) are equal in every step.
+Because the SRAM pins agree, real SRAMs in the two copies would hold the same
+words and return the same read data, which is what the shared read data
+stands for. ``coefficient_store`` and ``lane`` are the same in the ECO
+revision, so both proofs hold for it as well.
+
+Faults
+~~~~~~
+
+``make prove-mutants-fault`` runs each proof on a copy that must fail, and
+passes only if the proof fails on the named property:
+
+=====================================================  ==========================================  ================
+patch                                                  change                                      failure
+=====================================================  ==========================================  ================
+``tests/formal/row_term_cleared.patch``                the row-load term of ``half_write`` stuck   ``closed_half``
+                                                       at 0, so the gate stays shut while a row
+                                                       enters the store
+``tests/formal/host_write_output_inverted.patch``      the flag's output alone inverted, while it  one of the
+                                                       holds its true value, so that every read    ``_equal``
+                                                       becomes a write and every write a read      properties
+=====================================================  ==========================================  ================
+
+Both mutants and both faults were also applied by hand to scratch copies of
+the repository, and the bench was run on each with ``signoff run
+signoff/malabo_ftr.toml --only design,bench``. The bench passed all eleven
+runs on each mutant, as a mutant that changes no output must. It failed on
+both faults: all eleven runs on the inverted output, where the written
+coefficients read back as 0, and the ten runs with frames on the cleared
+row-load term, where point 0 of the first layer beat was 0.
+
+Proof results
+~~~~~~~~~~~~~
+
+Both targets were run as committed at commit 7843992, one thread each,
+beside a routing run on the same machine:
+
+==================  ==============================================  ========
+proof               result                                          time (s)
+==================  ==============================================  ========
+store gate          PASS, 36 properties                             44
+host write          PASS, 7 properties                              256
+store gate, fault   FAIL at ``g_entry[11].closed_half``, step 7     62
+host write, fault   FAIL at ``done_equal``, step 5                  13
+==================  ==============================================  ========
+
+.. code-block:: text
+
+   SBY  6:27:36 [build/malabo_ftr/formal/lane_half_write] DONE (PASS, rc=0)
+   SBY  6:31:52 [build/malabo_ftr/formal/host_write] DONE (PASS, rc=0)
+   SBY  6:32:54 [build/malabo_ftr/formal/lane_half_write_fault] summary:   failed assertion lane_half_write_proof.\g_entry[11].closed_half at lane_half_write_proof.sv:59.9-59.87 step 7
+   the store gate proof caught the half gate that misses row loads
+   SBY  6:33:07 [build/malabo_ftr/formal/host_write_fault] summary:   failed assertion host_write_proof.done_equal at host_write_proof.sv:58.5-58.53 step 5
+   the host write proof caught the flag whose output alone is inverted
+
+``signoff run signoff/malabo_ftr.toml --only mutants -j 4`` on the same
+commit, whose bench is that of run rel-3, passed and still names the two
+mutants as survivors, because the proofs do not change what the bench sees:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 503 s
+           note: survivor 96 (control): rtl/lane.sv:205: 'load_row && load_half == half[0]' stuck at 1, in the logic of g_lane[1].u_lane.half_write
+           note: survivor 106 (control): rtl/coefficient_store.sv:97: u_coefficient_store.host_write inverted
+
+It caught 30 of 30 mutants over all modules (3 others proved equivalent by
+the sign-off) and 18 of 20 in control logic. The proofs are not part of
+``make ci``, because the RTL they read is frozen.
 
 Gate-level checks
 -----------------
