@@ -20,7 +20,7 @@ SETTINGS := flow/config.tcl flow/common.tcl
 KEEP_DATES := $(shell python3 scripts/keep_dates.py $(BUILD)/source_dates.tsv)
 SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
-.PHONY: all synth floorplan place ir picture check-floorplan check-floorplan-fault early validate clean-flow
+.PHONY: all synth floorplan place ir ir-cts picture check-floorplan check-floorplan-fault early validate clean-flow
 
 all: place
 
@@ -61,6 +61,12 @@ $(BUILD)/reports/ir_drop.txt: $(BUILD)/8_place.odb flow/ir_drop.tcl $(SETTINGS) 
 	$(OPENROAD) flow/ir_drop.tcl -log $(BUILD)/logs/8_ir_drop.log
 
 ir: $(BUILD)/reports/ir_drop.txt
+
+# Drop estimate with the clock tree built
+ir-cts: $(BUILD)/reports/ir_drop_10_cts.txt
+
+$(BUILD)/reports/ir_drop_10_cts.txt: $(BUILD)/10_cts.odb flow/ir_drop.tcl $(SETTINGS) $(SDC)
+	IR_STAGE=10_cts.odb $(OPENROAD) flow/ir_drop.tcl -log $(BUILD)/logs/10_ir_drop.log
 
 # Back end from the placed database: scan, clock tree, global route
 .PHONY: scan cts global-route congestion check-scan check-scan-fault

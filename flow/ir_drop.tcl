@@ -1,7 +1,12 @@
 # Static drop estimate at placement
 
 source flow/common.tcl
-open_stage 8_place.odb TT
+# Estimate at placement, or on a later stage when asked
+# Before the tree each clock gate carries its whole gated net's switching at
+# one point, so IR_STAGE=10_cts.odb gives the estimate with the tree built.
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "8_place.odb"}]
+set tag [expr {$stage eq "8_place.odb" ? "" : "_[file rootname $stage]"}]
+open_stage $stage TT
 estimate_parasitics -placement
 
 # Give M8 and M9 the extraction rules' resistance
@@ -17,16 +22,16 @@ dict for {master watts} $macro_power {
         set_pdnsim_inst_power -inst [$inst getName] -power $watts
     }
 }
-tee -file $report_dir/place_power.txt -quiet { report_power }
+tee -file $report_dir/place_power$tag.txt -quiet { report_power }
 
 # Solve each net from its bumps
 set supply [dict get $supply_volts TT]
-set summary [open $report_dir/ir_drop.txt w]
+set summary [open $report_dir/ir_drop$tag.txt w]
 foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-    tee -file $report_dir/ir_$net.txt -quiet \
-        [list analyze_power_grid -net $net -vsrc $build_dir/bumps_$net.loc -voltage_file $report_dir/ir_$net.csv]
-    set text [exec cat $report_dir/ir_$net.txt]
+    tee -file $report_dir/ir_$net$tag.txt -quiet \
+        [list analyze_power_grid -net $net -vsrc $build_dir/bumps_$net.loc -voltage_file $report_dir/ir_$net$tag.csv]
+    set text [exec cat $report_dir/ir_$net$tag.txt]
     puts $text
     if {![regexp {Worstcase IR drop:\s+([0-9.eE+-]+)\s*V} $text -> drop]} {
         error "no drop figure in the $net analysis"
@@ -35,4 +40,4 @@ foreach net {VDD VSS} {
     puts $summary [format "%s_drop_mv %.2f\n%s_drop_pct %.2f" $net [expr {1000 * $drop}] $net $percent]
 }
 close $summary
-puts [exec cat $report_dir/ir_drop.txt]
+puts [exec cat $report_dir/ir_drop$tag.txt]
