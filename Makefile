@@ -176,7 +176,7 @@ FORMAL := $(BUILD)/formal
 
 prove-mutants:
 	@mkdir -p $(FORMAL)/proof
-	patch -s -F 0 -o $(FORMAL)/proof/coefficient_store_mutant.sv rtl/coefficient_store.sv tests/formal/host_write_inverted.patch
+	patch -s -F 0 -o - rtl/coefficient_store.sv tests/formal/host_write_inverted.patch > $(FORMAL)/proof/coefficient_store_mutant.sv
 	@echo "proving that an open store half gate loads nothing new (lane)"
 	sby -f -d $(FORMAL)/lane_half_write tests/formal/lane_half_write.sby proof
 	@echo "proving the inverted host write flag equivalent (coefficient_store)"
@@ -184,8 +184,8 @@ prove-mutants:
 
 prove-mutants-fault:
 	@mkdir -p $(FORMAL)/fault
-	patch -s -F 0 -o $(FORMAL)/fault/lane.sv rtl/lane.sv tests/formal/row_term_cleared.patch
-	patch -s -F 0 -o $(FORMAL)/fault/coefficient_store_mutant.sv rtl/coefficient_store.sv tests/formal/host_write_output_inverted.patch
+	patch -s -F 0 -o - rtl/lane.sv tests/formal/row_term_cleared.patch > $(FORMAL)/fault/lane.sv
+	patch -s -F 0 -o - rtl/coefficient_store.sv tests/formal/host_write_output_inverted.patch > $(FORMAL)/fault/coefficient_store_mutant.sv
 	@echo "proving the store gate property on a half gate that misses row loads"
 	@if sby -f -d $(FORMAL)/lane_half_write_fault tests/formal/lane_half_write.sby fault > $(FORMAL)/fault/lane_half_write.log 2>&1; then \
 		echo "the store gate proof passed a half gate that misses row loads"; exit 1; \
