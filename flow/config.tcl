@@ -151,11 +151,10 @@ set critical_nets 5
 # Detailed route and fill
 set route_layers {M2 M7}
 # The router's rounds are bounded in each stage, so that make signoff ends in
-# one working day. Rounds took 25 to 40 minutes each at 8 threads on the
-# crowded route of run rel-2. Markers left after the last round stay in the
-# database, fail sign-off, and the next stage's route starts from them.
+# one working day. With one supply pair a period, seven rounds at 12 threads
+# took 88 minutes and left 46 markers (run rel-4). Markers left after the
+# last round stay in the database and fail sign-off.
 set route_rounds 8
 set antenna_route_rounds 2
-set repair_route_rounds 4
 set eco_route_rounds 4
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
