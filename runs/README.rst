@@ -59,6 +59,9 @@ eco-2     rel-2 database        global route [10]_           -0.3      --       
 ci-9      3441f54, clean        scan [5]_                    --        --          --         --        --     --
 rel-3     ce96441, clean        sign-off [12]_               -140.6    -45,212.2   -2.3       0         12,310 9,153.7
 eco-3     rel-3 database        ECO GDS [13]_                -0.3      --          10.0       --        19,339 --
+ci-10     bfe5b4f, clean        scan [5]_                    --        --          --         --        --     --
+rel-4     2474522 to d0c4090    sign-off [14]_               met       met         -3.6       0         46     9,178.4
+eco-4     rel-4 database        sign-off [13]_               -195.7    --          -3.6       --        5,940  --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -84,7 +87,10 @@ eco-3     rel-3 database        ECO GDS [13]_                -0.3      --       
    wires, without post-route repair, overflow of the first global route,
    router markers after the detailed route stage (see its record)
 .. [13] the ECO script's own slack with placement parasitics; router markers
-   after the ECO route's single round
+   after the ECO route's single round; eco-4's slack from its sign-off
+.. [14] a fresh clone to global route at 2474522, route at 8968dbd, the
+   swap-only repair of d0c4090 in a scratch clone; slack from the sign-off
+   run on the repaired route (setup met), router markers after seven rounds
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -149,4 +155,10 @@ rel-3     supply stacks two cuts wide: round 0 of the router left
           base of release 1.0, not signed off
 eco-3     the ECO revision to GDS on a routed base for the first time;
           the router took only the nets without wires
+ci-10     the CI's steps pass from a fresh clone, 90 min at low priority
+          beside two sign-off runs
+rel-4     one supply pair a period: seven router rounds leave 46
+          markers; swap-only repair meets setup; clocks pass at
+          sign-off; not signed off
+eco-4     the ECO revision on rel-4's unrepaired base, sign-off run
 ========  ==========================================================

@@ -3,18 +3,38 @@ malabo_ftr,bench_lanes,2
 malabo_ftr,bench_latency_cycles,7998
 malabo_ftr,bench_workload_end_ns,214470
 malabo_ftr,bench_workload_start_ns,154295
-malabo_ftr,cell_area_um2,9153.73
+malabo_ftr,cell_area_um2,9178.39
 malabo_ftr,core_area_um2,37630.4
 malabo_ftr,die_area_um2,39348.5
 malabo_ftr,die_aspect,1.38622
 malabo_ftr,excepted_endpoints,668
 malabo_ftr,exceptions,17
-malabo_ftr,hold_slack_ns,-0.116713
+malabo_ftr,hold_slack_ns,-0.003559
 malabo_ftr,latency_at_four_lanes,3999
 malabo_ftr,max_delays_ns,1
 malabo_ftr,period_ns,1
-malabo_ftr,power_mw,102.487
-malabo_ftr,setup_slack_ns,-0.140648
+malabo_ftr,power_mw,102.316
+malabo_ftr,setup_slack_ns,0.000628
 malabo_ftr,synth_cells,72101
 malabo_ftr,timed_endpoints,29850
-malabo_ftr,wire_length_um,855460
+malabo_ftr,wire_length_um,830750
+malabo_ftr_eco,bench_lanes,2
+malabo_ftr_eco,bench_latency_cycles,7998
+malabo_ftr_eco,bench_workload_end_ns,214470
+malabo_ftr_eco,bench_workload_start_ns,154295
+malabo_ftr_eco,cell_area_um2,9191.32
+malabo_ftr_eco,core_area_um2,37630.4
+malabo_ftr_eco,die_area_um2,39348.5
+malabo_ftr_eco,die_aspect,1.38622
+malabo_ftr_eco,eco_cells_added_and_moved,147
+malabo_ftr_eco,excepted_endpoints,672
+malabo_ftr_eco,exceptions,17
+malabo_ftr_eco,hold_slack_ns,-0.003619
+malabo_ftr_eco,latency_at_four_lanes,3999
+malabo_ftr_eco,max_delays_ns,1
+malabo_ftr_eco,period_ns,1
+malabo_ftr_eco,power_mw,102.47
+malabo_ftr_eco,setup_slack_ns,-0.148225
+malabo_ftr_eco,synth_cells,72061
+malabo_ftr_eco,timed_endpoints,29862
+malabo_ftr_eco,wire_length_um,848650
