@@ -76,9 +76,23 @@ set keep_out_width 3.2
 # every strap at every rail, six stack columns a period, and the router left
 # a third of its markers of run rel-3 against those stacks.
 set strap_pairs {{4.1 1.8 1.0}}
-set m8_pitch 5.6
-set m8_width 1.8
-set m8_vdd_offset 1.4
+# The M8 straps repeat every eleven row pairs (5.94 um). Over the logic the
+# landings of the VSS stacks are centred on the multiples of 0.54 um and those
+# of VDD half a row pair higher, so with the VSS strap half a period above the
+# VDD strap each strap meets the other net's landings alike: its bottom edge
+# stands 0.2 um and its top edge 0.34 um above such a landing's centre, and
+# no hole or landing comes within 50 nm of an edge. Neighbouring straps stand
+# 1.21 um apart, over the 1 um that the deck asks beside long edges. At a
+# 5.6 um pitch the edges drifted across the landings, and the deck's minimum
+# feature length and spacing failed where a hole or landing came within 40 nm
+# of an edge (M8.L.1 and M8.S.1 in run rel-4's sign-off). Over the SRAMs the
+# landings follow the macros' pins; there the holes and joins of the power
+# grid stage keep the edges clean.
+set m8_pitch 5.94
+set m8_width 1.76
+set m8_vdd_offset 1.62
+# Shortest step left in a strap's edge by a hole or a joined landing
+set m8_step 0.05
 # A hole in an M8 strap around the other net's stack stands 0.13 um clear of
 # it. At 0.05 um the deck's spacing rules for short M8 edges (60 nm for edges
 # of 60 to 80 nm, 80 nm for 80 to 120 nm, 120 nm up to 500 nm) failed at

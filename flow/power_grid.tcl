@@ -144,16 +144,71 @@ proc draw_strap {swire layer x0 y0 x1 y1 holes min_width} {
     return $count
 }
 
+# Widen the holes that cut a strap's edge
+# A hole that crosses a strap's edge and ends less than the minimum feature
+# length inside it leaves a step in the edge shorter than that length. Such a
+# hole is carried on into the strap to a step of m8_step.
+proc edge_holes {holes y0 y1 step} {
+    set adjusted {}
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        if {$hy0 < $y0 && $hy1 > $y0 && $hy1 - $y0 < $step} {
+            set hy1 [expr {$y0 + $step}]
+        }
+        if {$hy1 > $y1 && $hy0 < $y1 && $y1 - $hy0 < $step} {
+            set hy0 [expr {$y1 - $step}]
+        }
+        lappend adjusted [list $hx0 $hy0 $hx1 $hy1]
+    }
+    return $adjusted
+}
+
+# Join a strap to its own net's stack landings just beside its edges
+# A landing less than m8_clearance outside a strap's edge would stand at a
+# spacing that the deck forbids, and one that juts out of the edge by less
+# than m8_step would leave steps under the minimum feature length. Each is
+# joined to the strap by a rectangle of its own width, at least m8_step deep.
+proc bridge_landings {swire layer x0 y0 x1 y1 landings clearance step} {
+    set count 0
+    foreach landing $landings {
+        lassign $landing lx0 ly0 lx1 ly1
+        if {$lx0 < $x0 || $lx1 > $x1} {
+            continue
+        }
+        set box {}
+        if {$ly1 < $y0 && $y0 - $ly1 < $clearance} {
+            set box [list $lx0 $ly1 $lx1 $y0]
+        } elseif {$ly0 < $y0 && $ly1 > $y0 && $y0 - $ly0 < $step} {
+            set box [list $lx0 [expr {$y0 - $step}] $lx1 $y0]
+        } elseif {$ly0 > $y1 && $ly0 - $y1 < $clearance} {
+            set box [list $lx0 $y1 $lx1 $ly0]
+        } elseif {$ly1 > $y1 && $ly0 < $y1 && $ly1 - $y1 < $step} {
+            set box [list $lx0 $y1 $lx1 [expr {$y1 + $step}]]
+        }
+        if {$box ne {}} {
+            odb::dbSBox_create $swire $layer {*}$box STRIPE
+            incr count
+        }
+    }
+    return $count
+}
+
 set holes [dict create VDD [m8_holes VSS $m8 [dbu $m8_clearance]] VSS [m8_holes VDD $m8 [dbu $m8_clearance]]]
+set landings [dict create VDD [m8_holes VDD $m8 0] VSS [m8_holes VSS $m8 0]]
 set segments 0
+set bridges 0
 foreach {net offset} [list VDD $m8_vdd_offset VSS [expr {$m8_vdd_offset + $m8_pitch / 2}]] {
     set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
     for {set y [expr {$core_bottom + $offset}]} {$y + $m8_width / 2 <= $core_top} {set y [expr {$y + $m8_pitch}]} {
-        incr segments [draw_strap $swire $m8 [dbu $core_left] [dbu [expr {$y - $m8_width / 2}]] \
-            [dbu $core_right] [dbu [expr {$y + $m8_width / 2}]] [dict get $holes $net] [dbu 0.1]]
+        set y0 [dbu [expr {$y - $m8_width / 2}]]
+        set y1 [dbu [expr {$y + $m8_width / 2}]]
+        incr segments [draw_strap $swire $m8 [dbu $core_left] $y0 [dbu $core_right] $y1 \
+            [edge_holes [dict get $holes $net] $y0 $y1 [dbu $m8_step]] [dbu 0.1]]
+        incr bridges [bridge_landings $swire $m8 [dbu $core_left] $y0 [dbu $core_right] $y1 \
+            [dict get $landings $net] [dbu $m8_clearance] [dbu $m8_step]]
     }
 }
-puts "Drew $segments M8 strap rectangles"
+puts "Drew $segments M8 strap rectangles and $bridges bridges to landings beside them"
 
 # Stop on any supply pin or strap left unconnected
 foreach net {VDD VSS} {
