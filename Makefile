@@ -293,10 +293,15 @@ signoff-base: gds
 	echo "make signoff: every step passed"
 
 # Both revisions: the base as above, then the ECO revision on the base's
-# final database, each run whatever the other gave
+# final database, each run whatever the other gave. The patched RTL is
+# synthesized beside the base's flow, since it needs nothing of the base,
+# into a log of its own.
 signoff:
 	@failed=""; \
+	mkdir -p $(ECO_BUILD)/logs; \
+	$(MAKE) --no-print-directory eco-synth > $(ECO_BUILD)/logs/eco_synth_make.log 2>&1 & eco_synth=$$!; \
 	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	wait $$eco_synth || { cat $(ECO_BUILD)/logs/eco_synth_make.log; echo "make signoff: the patched RTL's synthesis failed"; }; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed revisions:$$failed"; exit 1; fi; \
 	echo "make signoff: both revisions passed"
@@ -528,16 +533,27 @@ $(ECO_BUILD)/11_global_route.odb: $(ECO_BUILD)/eco_edits.tcl $(ECO_BASE) flow/ec
 $(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/11_global_route.odb flow/eco_route.tcl $(SETTINGS) $(SDC)
 	$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco_route.tcl -log $(ECO_BUILD)/logs/12_route.log
 
-# Fill and write the revision with the base's own final stage, run in a
+# Repair, fill and write the revision with the base's own stages, run in a
 # folder where build/malabo_ftr is the revision's build folder
 ECO_STAGE := $(ECO_BUILD)/stage
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route.odb flow/final.tcl $(SETTINGS) $(SDC)
+define eco_stage_folder
 	rm -rf $(ECO_STAGE)
 	mkdir -p $(ECO_STAGE)/build
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/design.json $(ECO_STAGE)/
 	ln -s $(abspath $(ECO_BUILD)) $(ECO_STAGE)/build/$(DESIGN)
-	cd $(ECO_STAGE) && FINAL_ROUTE=12_route.odb $(OPENROAD) flow/final.tcl -log build/$(DESIGN)/logs/13_final.log
+endef
+
+# The base's post-route repair, flavour swaps alone, on the revision's route
+.PHONY: eco-route-repair
+eco-route-repair: $(ECO_BUILD)/12_route_repair.odb
+
+$(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route.odb flow/route_repair.tcl $(SETTINGS) $(SDC)
+	$(eco_stage_folder)
+	cd $(ECO_STAGE) && $(OPENROAD_ROUTE) flow/route_repair.tcl -log build/$(DESIGN)/logs/12_route_repair.log
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route_repair.odb flow/final.tcl $(SETTINGS) $(SDC)
+	$(eco_stage_folder)
+	cd $(ECO_STAGE) && FINAL_ROUTE=12_route_repair.odb $(OPENROAD) flow/final.tcl -log build/$(DESIGN)/logs/13_final.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(KLAYOUT_TECH) $(ECO_BUILD)/final.def $@ $(GDS_INPUTS) 2>&1 | tee $(ECO_BUILD)/logs/14_gds.log; exit $${PIPESTATUS[0]}

@@ -150,9 +150,10 @@ belong to the chip, and the feed points lie only on the tile's own straps.
 layer   direction   shapes
 ======  ==========  ============================================================
 M1, M2  horizontal  rails on every row boundary, 0.018 um
-M8      horizontal  straps 1.8 um wide every 5.6 um for each net, VDD centred
-                    1.4 um above the core's bottom edge and VSS 2.8 um above
-                    VDD, across the whole core width, SRAMs included
+M8      horizontal  straps 1.76 um wide every 5.94 um for each net, VDD
+                    centred 1.62 um above the core's bottom edge and VSS
+                    2.97 um above VDD, across the whole core width, SRAMs
+                    included
 M9      vertical    one VDD and VSS pair in each 9.6 um period between the
                     M7 keep-outs, 1.8 um wide and 1.0 um apart, with left
                     edges at 4.1 um (VDD) and 6.9 um (VSS)
@@ -192,8 +193,32 @@ crosses and leaves a hole 0.13 um larger than each stack of the other net, so
 no rail or SRAM pin loses its stack. The deck wants 60 to 120 nm of space
 beside M8 edges of 60 to 500 nm, the size of a stack's landing, and holes
 only 0.05 um larger failed M8.S.4 and M8.S.5 at sign-off of run rel-3. At
-1.8 um a strap stays under the 2 um maximum width of M8 and under 1.805 um,
-and the 1.0 um between straps meets the spacing of straps 1 um wide or more.
+1.76 um a strap stays under the 2 um maximum width of M8 and under 1.805 um,
+and the 1.21 um between straps meets the 1 um spacing beside edges 1 um long
+or more.
+
+A strap's edges must also keep clear of the landings that they pass. The
+deck wants every M8 edge at least 40 nm long (M8.L.1) and 40 nm between
+edges of 80 nm or more (M8.S.1). Where a hole crossed a strap's edge and
+ended a few nanometres inside it, or a landing of the strap's own net stood
+a few nanometres outside it, those rules failed: 126 and 56 markers in the
+sign-off windows of run rel-4, whose 5.6 um strap pitch is no multiple of
+the 0.54 um row pair, so its edges drifted across the landings from strap to
+strap. Over the logic the VSS landings are centred on the multiples of
+0.54 um and the VDD landings 0.27 um higher. A pitch of eleven row pairs
+puts every strap at the same phase to them, and with the VSS straps half a
+period above the VDD straps both nets meet the other's landings alike: each
+bottom edge stands 0.2 um and each top edge 0.34 um above such a landing's
+centre, and no hole or landing comes within 50 nm of an edge. Over the SRAMs
+the landings follow the macros' pins at any phase, so the power grid stage
+also carries a hole that would leave a step under 50 nm on through the edge,
+and joins an own-net landing less than 0.13 um outside an edge, or jutting
+out of it by less than 50 nm, to the strap by a rectangle of the landing's
+width. On the grid stage of rel-4's placement, the kit's M8 rules run over
+all of the M8 shapes gave 510 M8.L.1, 240 M8.S.1 and 535 M8.S.6 markers with
+the old straps and none of them with these; M8.W.2 (the 40 nm landings
+themselves) and M8.S.8 (landings within 1 um of a long strap edge), which
+stock blocks also break, remain.
 
 The power grid stage writes the feed points in two forms: one square source a
 bump for the flow's drop estimate (``build/malabo_ftr/bumps_VDD.loc`` and

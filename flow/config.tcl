@@ -149,6 +149,20 @@ set register_reach 25
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10
+# Hold after the detailed route, repaired by flavour swaps alone: each path
+# is brought to this slack, slowing only cells that keep the setup reserve.
+# Run rel-4 left one shift path at FF -3.6 ps after the route, behind a
+# capture leaf whose routed clock came later than its estimate; on rel-4's
+# route one swap (the launching register, L to R) took it to +2.5 ps.
+set route_hold_target 2.0
+set route_hold_setup_reserve 40.0
+# Slew and capacitance are repaired after the tree with this margin (percent)
+# under the limits, for the routed wires' detours. Without it, 66 pins came
+# out over 320 ps at SS after rel-4's detailed route; with it, rel-4's tree
+# got 94 buffers in 46 nets in place of 28 in 16, and the worst of those
+# nets (u_coefficient_store/_1237_, 381.6 ps routed) fell from 285 to 218 ps
+# on the placed wires.
+set design_repair_margin 20
 
 # Global route
 # Capacity held back for the detailed router, by layer. A flat 0.25 left most
@@ -164,11 +178,15 @@ set critical_nets 5
 
 # Detailed route and fill
 set route_layers {M2 M7}
-# The router's rounds are bounded in each stage, so that make signoff ends in
-# one working day. With one supply pair a period, seven rounds at 12 threads
-# took 88 minutes and left 46 markers (run rel-4). Markers left after the
-# last round stay in the database and fail sign-off.
-set route_rounds 8
+# The router stops as soon as no marker is left. Its rounds are bounded only
+# so that make signoff ends in one working day: with one supply pair a
+# period, seven rounds at 12 threads took 88 minutes and left 46 markers
+# (36,883 after the first round, then 11,593, 10,938, 1,340, 221, 73), and
+# the rounds after the fifth took 2 to 6 minutes each (run rel-4). Twenty-one
+# rounds leave the router fourteen more over the last markers. The ECO's
+# route has the same bound: one round left 5,940 markers (run eco-4). Markers
+# left after the last round stay in the database and fail sign-off.
+set route_rounds 20
 set antenna_route_rounds 2
-set eco_route_rounds 4
+set eco_route_rounds 20
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

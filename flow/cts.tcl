@@ -715,8 +715,9 @@ puts "Removed $removed buffers without a load"
 estimate_parasitics -placement
 report_shift_hold "Scan order by clock leaf"
 
-# Repair slew, capacitance and fanout on the placed wires
-repair_design -verbose
+# Repair slew, capacitance and fanout on the placed wires, with a margin for
+# the routed wires
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin -verbose
 detailed_placement
 estimate_parasitics -placement
 report_corners cts_after_design_repair

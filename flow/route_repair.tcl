@@ -81,13 +81,137 @@ foreach inst [$block getInsts] {
 # Repair that buffers, resizes or moves cells needs an incremental route, and
 # that route laid the whole design over the routed wires in runs rel-3 and
 # rel-4 (1.6 and 3.8 million markers in its first round, then a crash), so
-# hold and slew are left as routed.
+# slew and hold are repaired by flavour too, below.
 # The resizer's swaps call the global router back, which crashes without an
 # incremental session open (GRT addDirtyNet, run rel-4), so one is opened and
 # never routed.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -max_passes $setup_repair_passes -verbose
+
+# Swap one cell to the next flavour, slower (-1) or faster (+1)
+# Returns the new master's name, or nothing where there is none. The cell
+# keeps its function and footprint, so the flow's list of cells not to use,
+# which bars scan flops from synthesis and repair, does not apply.
+proc swap_flavour {cell step} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+        return ""
+    }
+    set order {R L SL}
+    set index [expr {[lsearch -exact $order $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set new ${base}_ASAP7_75t_[lindex $order $index]
+    if {[[ord::get_db] findMaster $new] eq "NULL"} {
+        return ""
+    }
+    replace_cell $cell $new
+    if {[[[sta::sta_to_db_inst $cell] getMaster] getName] ne $new} {
+        error "[get_full_name $cell] did not take $new"
+    }
+    return $new
+}
+
+# Pins over their slew limit, read from the violator report
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators -max_count 100000 }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Repair slew by flavour alone
+# Each net with a pin over its slew limit gets its driver one flavour faster,
+# whose stronger output stage sharpens the edge, for up to two passes (R to
+# L to SL). Nets that this does not bring under the limit stay listed in the
+# report after repair.
+proc swap_for_slew {} {
+    set swaps 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set drivers {}
+        foreach pin_name [slew_violators] {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $cell] $cell
+            }
+        }
+        set changed 0
+        foreach cell [dict values $drivers] {
+            if {[swap_flavour $cell 1] ne ""} {
+                incr changed
+            }
+        }
+        puts "Slew pass $pass: [dict size $drivers] drivers of nets over the limit, $changed swapped faster"
+        incr swaps $changed
+        if {!$changed} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# Repair hold by flavour alone
+# On each path that misses hold, the cell of the data path (the launching
+# register included) with the most setup slack goes one flavour slower, if it
+# keeps setup_reserve of setup slack, until the path meets hold_target or no
+# cell is left to slow. The clock tree is not touched.
+proc swap_for_hold {hold_target setup_reserve} {
+    set swaps 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set paths [find_timing_paths -path_delay min -slack_max $hold_target \
+                       -group_path_count 1000 -endpoint_path_count 1]
+        set changed 0
+        foreach path_end $paths {
+            set best ""
+            set best_slack $setup_reserve
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                if {[string match */CLK $name]} {
+                    break
+                }
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} {
+                    continue
+                }
+                set slack [get_property $pin slack_max]
+                if {$slack > $best_slack && [regexp {_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} {
+                    set best $cell
+                    set best_slack $slack
+                }
+            }
+            if {$best ne "" && [swap_flavour $best -1] ne ""} {
+                incr changed
+            }
+        }
+        puts "Hold pass $pass: [llength $paths] paths under $hold_target ps, $changed cells swapped slower"
+        incr swaps $changed
+        if {!$changed} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# Slew first, since its faster drivers can take hold away, then hold
+puts "Swapped [swap_for_slew] drivers faster for slew"
+puts "Swapped [swap_for_hold $route_hold_target $route_hold_setup_reserve] cells slower for hold"
 
 # Check that only flavours changed
 set swapped 0
