@@ -62,6 +62,9 @@ eco-3     rel-3 database        ECO GDS [13]_                -0.3      --       
 ci-10     bfe5b4f, clean        scan [5]_                    --        --          --         --        --     --
 rel-4     2474522 to d0c4090    sign-off [14]_               met       met         -3.6       0         46     9,178.4
 eco-4     rel-4 database        sign-off [13]_               -195.7    --          -3.6       --        5,940  --
+grid-3    11d8282, scratch      power grid [15]_             --        --          --         --        --     --
+cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,184.9
+repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46     9,178.4
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -91,6 +94,12 @@ eco-4     rel-4 database        sign-off [13]_               -195.7    --       
 .. [14] a fresh clone to global route at 2474522, route at 8968dbd, the
    swap-only repair of d0c4090 in a scratch clone; slack from the sign-off
    run on the repaired route (setup met), router markers after seven rounds
+.. [15] the power grid stage alone on rel-4's pin placement, several strap
+   settings; the DRC column is left out, since only M8 was checked (see its
+   record)
+.. [16] the clock tree and global route stages on rel-4's scan database
+.. [17] the post-route repair alone on rel-4's detailed route; slack on the
+   extracted route after repair, the router markers of rel-4's route
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -161,4 +170,11 @@ rel-4     one supply pair a period: seven router rounds leave 46
           markers; swap-only repair meets setup; clocks pass at
           sign-off; not signed off
 eco-4     the ECO revision on rel-4's unrepaired base, sign-off run
+grid-3    M8 straps every eleven row pairs, holes and joins at their
+          edges: no M8.L.1, M8.S.1 or M8.S.6 left on the grid's M8
+cts-6     a 20% margin in the after-tree design repair: 66 more
+          buffers, global route timing unchanged
+repair-1  flavour swaps for slew and hold after the route: hold met
+          at FF, 46 slew misses left on three nets whose drivers are
+          already SL
 ========  ==========================================================
