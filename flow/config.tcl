@@ -163,6 +163,8 @@ set route_hold_setup_reserve 40.0
 # nets (u_coefficient_store/_1237_, 381.6 ps routed) fell from 285 to 218 ps
 # on the placed wires.
 set design_repair_margin 20
+# and again on the global route's wires, closer to the routed ones
+set route_repair_margin 10
 
 # Global route
 # Capacity held back for the detailed router, by layer. A flat 0.25 left most

@@ -41,10 +41,16 @@ report_corners global_route_first
 # Free scan_en while repairing, as after the tree
 unset_case_analysis [get_ports scan_en]
 
+# Repair slew and capacitance on the global route's wires, with a margin
+# On rel-4's tree with the after-tree margin, 18 pins were over the slew limit
+# on these wires, among them the loads of g_lane[1].u_lane/net9232 (70 loads,
+# 321 ps here, 154 ps on the placed wires and 351 ps routed in run rel-4).
+# This repair took 47 s and 8 buffers in 7 nets and left none (run gr-1). In
+# run route-6, before the floorplan and grid were reworked, it took over 40
+# minutes for 81,852 nets.
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -verbose
+
 # Repair setup, then hold with a margin, at both corners
-# Slew and capacitance are not repaired again here. repair_design on the
-# routed parasitics took over 40 minutes for 81,852 nets and had resized or
-# buffered only 440 of them by then (run route-6).
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
 time_scan_ports_for_hold
 repair_timing -hold -hold_margin $hold_margin -verbose
