@@ -65,6 +65,7 @@ eco-4     rel-4 database        sign-off [13]_               -195.7    --       
 grid-3    11d8282, scratch      power grid [15]_             --        --          --         --        --     --
 cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,184.9
 repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46     9,178.4
+gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,187.5
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -177,4 +178,7 @@ cts-6     a 20% margin in the after-tree design repair: 66 more
 repair-1  flavour swaps for slew and hold after the route: hold met
           at FF, 46 slew misses left on three nets whose drivers are
           already SL
+gr-1      slew repaired on the global route's wires in 47 s: none
+          left there; one lane net still reads 217 ps there and
+          339 ps routed
 ========  ==========================================================
