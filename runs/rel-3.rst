@@ -165,7 +165,9 @@ drc            23 rules that stock blocks do not break, on 82 of the die's 408
                windows, most of them beside x 124 um, y 70 um
 lvs            375 shorts, VDD to VSS among them
 ir             VDD 0.90%, VSS 1.03% worst static drop, against 3%
-power          62.5 mW over the workload frame, 39.6 mW of it SRAMs (estimate)
+power          102.5 mW over the workload frame, 79.6 mW of it SRAMs
+               (estimate); this row read 62.5 and 39.6 mW until the
+               sign-off log was read again, which gives 102.49 mW
 crossings      failed on the shift-mode reset entry, which sign-off 1.6d no
                longer searches and so matched nothing; with the entry removed
                (commit bd99bf0) ``--only crossings`` passed, 6 of 6

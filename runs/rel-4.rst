@@ -116,8 +116,8 @@ electrical     66 slew pins at SS, worst 381.6 ps; scan inputs buffered
 routing, lvs   the 46 router markers; 9 LVS shorts
 drc            M8.L.1 (126) and M8.S.1 (56), supply grid, 82 of 408 windows
 ir             VDD 1.60%, VSS 1.90% against 3%
-power          102.3 mW at TT over the workload frame (rel-3: 62.5 mW, not
-               explained yet)
+power          102.3 mW at TT over the workload frame (rel-3: 102.5 mW;
+               rel-3's record first read 62.5 mW, a misread figure)
 =============  ======================  =====================================
 
 The own checks on the repaired base: ``check-final``, ``check-scan-shift``
