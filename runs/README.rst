@@ -66,6 +66,7 @@ grid-3    11d8282, scratch      power grid [15]_             --        --       
 cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,184.9
 repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46     9,178.4
 gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,187.5
+ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -181,4 +182,6 @@ repair-1  flavour swaps for slew and hold after the route: hold met
 gr-1      slew repaired on the global route's wires in 47 s: none
           left there; one lane net still reads 217 ps there and
           339 ps routed
+ci-11     the CI's steps pass from a fresh clone with an empty HOME,
+          47 min 52 s at low priority beside run rel-5
 ========  ==========================================================
