@@ -171,10 +171,13 @@ proc swap_for_slew {} {
 # cell is left to slow. The clock tree is not touched.
 proc swap_for_hold {hold_target setup_reserve} {
     set swaps 0
-    for {set pass 0} {$pass < 6} {incr pass} {
+    for {set pass 0} {$pass < 10} {incr pass} {
         set paths [find_timing_paths -path_delay min -slack_max $hold_target \
                        -group_path_count 1000 -endpoint_path_count 1]
-        set changed 0
+        # Choose a cell on every path first and swap them after, since a swap
+        # rebuilds the timing graph's edges under the paths still to be read
+        # (OpenSTA aborted on a stale edge in run rel-5)
+        set chosen {}
         foreach path_end $paths {
             set best ""
             set best_slack $setup_reserve
@@ -196,7 +199,13 @@ proc swap_for_hold {hold_target setup_reserve} {
                     set best_slack $slack
                 }
             }
-            if {$best ne "" && [swap_flavour $best -1] ne ""} {
+            if {$best ne ""} {
+                dict set chosen [get_full_name $best] $best
+            }
+        }
+        set changed 0
+        foreach cell [dict values $chosen] {
+            if {[swap_flavour $cell -1] ne ""} {
                 incr changed
             }
         }
