@@ -67,6 +67,7 @@ cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0      
 repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46     9,178.4
 gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,187.5
 ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --     --
+rel-5     bbea734, 74db54c      detailed route [18]_         -164.9    -34,397.8   -13.8      0         0      9,132.0
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -102,6 +103,10 @@ ci-11     bbea734, clean        scan [5]_                    --        --       
 .. [16] the clock tree and global route stages on rel-4's scan database
 .. [17] the post-route repair alone on rel-4's detailed route; slack on the
    extracted route after repair, the router markers of rel-4's route
+.. [18] ``make signoff`` from a fresh clone of bbea734 to the detailed route;
+   the post-route repair aborted and was run again from the route at
+   74db54c; slack on the extracted route before repair, overflow of the
+   first global route, router markers after 17 rounds
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -184,4 +189,7 @@ gr-1      slew repaired on the global route's wires in 47 s: none
           339 ps routed
 ci-11     the CI's steps pass from a fresh clone with an empty HOME,
           47 min 52 s at low priority beside run rel-5
+rel-5     up to 21 router rounds: 17 took the route to no marker;
+          setup before repair -164.9 ps; the repair's hold pass aborted
+          and was mended
 ========  ==========================================================

@@ -1,0 +1,91 @@
+Run rel-5: the first route without router markers
+=================================================
+
+``make signoff`` from a fresh clone of commit bbea734, build folder empty,
+at 8 threads (12 for the router), started at 16:46. It has this session's
+changes: M8 straps clear of the stack landings (run grid-3), a 20% margin
+in the after-tree design repair (run cts-6), slew repair on the global
+route's wires (run gr-1), up to 21 router rounds, and the post-route
+flavour swaps for slew and hold (run repair-1).
+
+The run stopped at the post-route repair: after the setup swaps had met
+setup, the new hold pass made OpenSTA abort (an index out of range in its
+timing graph's edge table), because it swapped a cell while paths of the same
+pass were still to be read. Commit 74db54c chooses every cell before it
+swaps any. ``make signoff-base`` was then started in the same clone at that
+commit; make kept every stage up to the detailed route, whose inputs had not
+changed, and ran the repair again. The ECO revision is built beside it from
+this base in a clone of its own (run eco-5), since ``make signoff`` would
+start it only after the base's sign-off, too late for this session.
+
+Stages
+------
+
+=======================  ======  ==========================================
+stage                    ended   figures
+=======================  ======  ==========================================
+synthesis                16:52   72,101 cells
+global placement         17:25
+scan                     17:32
+clock tree               17:48   97 buffers in 50 nets for slew and
+                                 capacitance at the 20% margin; 1,614 hold
+                                 buffers; 72,330 cells; setup SS -19.7 ps
+                                 (one endpoint), hold FF +10.0 ps
+global route             18:04   overflow 0; first route setup SS -19.7 ps
+                                 (rel-4: -41.1); 10 buffers in 6 nets for
+                                 slew on the route's wires; after repair
+                                 setup SS +1.9 ps, hold FF +10.1 ps, 72,408
+                                 cells
+detailed route           20:24   0 markers after 17 rounds, antenna 0,
+                                 peak 30.4 GB, 134 minutes
+post-route repair        20:41   aborted in the hold pass (see above)
+=======================  ======  ==========================================
+
+The detailed route
+------------------
+
+=====  ========  =======  =====  ========  =======
+round  markers   time     round  markers   time
+=====  ========  =======  =====  ========  =======
+0      36,163    24 min   9      41        9 min
+1      12,102    27 min   10     33        5 min
+2      11,169    19 min   11     10        4 min
+3      1,551     15 min   12     6         1 min
+4      510       7 min    13     5         0.5 min
+5      335       4 min    14     5         0.3 min
+6      206       3 min    15     5         0.3 min
+7      117       3 min    16     0         10 min
+8      74        3 min
+=====  ========  =======  =====  ========  =======
+
+Rel-4 stopped after round 6 with 46 markers, 35 of them in one 20 um square
+of lane 0 (x 120 to 140 um, y 60 to 80 um). Given the rounds, the router
+cleared them all. That square holds the most cell pins of any 10 um window
+of rel-4's route (2,537 pins, against 1,700 to 2,400 elsewhere at 45 to 60%
+cell area), 1,038 of its cells lane 0's, with 192 OA211x2 among them.
+
+The post-route repair
+---------------------
+
+On the extracted route, before repair:
+
+================================  ==========
+figure                            rel-5
+================================  ==========
+setup WNS, SS                     -164.9 ps
+setup TNS, SS                     -34,397.8
+hold WNS, FF                      -13.8 ps
+hold TNS, FF                      -1,053.1
+pins over the slew limit, SS      103
+================================  ==========
+
+The longer routes of the later rounds cost setup: rel-4's route read
+-108.7 ps. The worst path runs from ``u_sequencer/writeback_kind[0]``
+through lane 1's result selection and the write crossbar into
+``u_layer_egress/m_layer_tdata[4]``; its launch clock arrives at 329.6 ps on
+the ungated branch and its capture clock at 235.9 ps behind the egress
+gate, so 93.7 ps of the miss is skew, and one net on it,
+``g_lane[1].u_lane/place9710`` (a BUFx10 with 49 loads), adds 179.3 ps to
+the MAJx2 that it drives. In the aborted repair the resizer's flavour swaps
+met setup at SS (658 cells, +0.03 ps) and the slew pass swapped 6 of 7
+drivers faster.
