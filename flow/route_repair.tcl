@@ -220,7 +220,11 @@ proc swap_for_hold {hold_target setup_reserve} {
 
 # Slew first, since its faster drivers can take hold away, then hold
 puts "Swapped [swap_for_slew] drivers faster for slew"
-puts "Swapped [swap_for_hold $route_hold_target $route_hold_setup_reserve] cells slower for hold"
+if {$route_hold_swaps} {
+    puts "Swapped [swap_for_hold $route_hold_target $route_hold_setup_reserve] cells slower for hold"
+} else {
+    puts "Hold is not repaired after the route (route_hold_swaps 0)"
+}
 
 # Check that only flavours changed
 set swapped 0
