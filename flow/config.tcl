@@ -156,12 +156,6 @@ set hold_margin 10
 # route one swap (the launching register, L to R) took it to +2.5 ps.
 set route_hold_target 2.0
 set route_hold_setup_reserve 40.0
-# The hold pass is off: on run rel-5's route OpenSTA aborted in it twice (an
-# edge index out of range in its timing graph), once with swaps between the
-# paths of a pass and once with every cell chosen first, after the setup and
-# slew swaps of the same session. On rel-4's route it ran (run repair-1).
-# The cause is not found, so hold after the route stays as routed.
-set route_hold_swaps 0
 # Slew and capacitance are repaired after the tree with this margin (percent)
 # under the limits, for the routed wires' detours. Without it, 66 pins came
 # out over 320 ps at SS after rel-4's detailed route; with it, rel-4's tree

@@ -220,6 +220,13 @@ proc swap_for_hold {hold_target setup_reserve} {
 
 # Slew first, since its faster drivers can take hold away, then hold
 puts "Swapped [swap_for_slew] drivers faster for slew"
+# The hold pass is off: on run rel-5's route OpenSTA aborted in it twice (an
+# edge index out of range in its timing graph), once with swaps between the
+# paths of a pass and once with every cell chosen first, after the setup and
+# slew swaps of the same session. On rel-4's route it ran (run repair-1). The
+# cause is not found, so hold after the route stays as routed. The switch
+# stands here and not in the settings, which every stage reads.
+set route_hold_swaps 0
 if {$route_hold_swaps} {
     puts "Swapped [swap_for_hold $route_hold_target $route_hold_setup_reserve] cells slower for hold"
 } else {
