@@ -10,13 +10,21 @@ flavour swaps for slew and hold (run repair-1).
 
 The run stopped at the post-route repair: after the setup swaps had met
 setup, the new hold pass made OpenSTA abort (an index out of range in its
-timing graph's edge table), because it swapped a cell while paths of the same
-pass were still to be read. Commit 74db54c chooses every cell before it
-swaps any. ``make signoff-base`` was then started in the same clone at that
-commit; make kept every stage up to the detailed route, whose inputs had not
-changed, and ran the repair again. The ECO revision is built beside it from
-this base in a clone of its own (run eco-5), since ``make signoff`` would
-start it only after the base's sign-off, too late for this session.
+timing graph's edge table). Taking it for a swap made while paths of the
+same pass were still to be read, commit 74db54c chose every cell before
+swapping any, and ``make signoff-base`` was started again in the same clone
+at that commit; make kept every stage up to the detailed route and ran the
+repair again, which aborted at the same point. The cause is not found.
+Commit 335c11a switches the hold pass off in the repair script, so hold after
+the route stays as routed, and ``make signoff-base`` was started a third time
+at that commit. Two of the restarts at first began synthesis again, because
+a settings change (commit 5aa0875, reverted in 335c11a) had given
+``flow/config.tcl`` a new date; they were stopped within seconds, before
+any stage's output was written, and the settings file's date was set back
+in the clone and in its date record, so only the repair and what follows it
+ran again. The ECO revision is built beside it from this base in a clone of
+its own (run eco-5), since ``make signoff`` would start it only after the
+base's sign-off, too late for this session.
 
 Stages
 ------
