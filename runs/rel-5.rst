@@ -97,3 +97,26 @@ gate, so 93.7 ps of the miss is skew, and one net on it,
 the MAJx2 that it drives. In the aborted repair the resizer's flavour swaps
 met setup at SS (658 cells, +0.03 ps) and the slew pass swapped 6 of 7
 drivers faster.
+
+The repair without the hold pass (commit 335c11a), on the same extracted
+wires:
+
+================================  ==========  ==========
+figure                            before      after
+================================  ==========  ==========
+setup WNS, SS                     -164.9 ps   0.0 ps
+setup TNS, SS                     -34,397.8   0.0
+hold WNS, FF                      -13.8 ps    -13.8 ps
+hold TNS, FF                      -1,053.1    -1,053.1
+pins over the slew limit, SS      103         70
+cells swapped                     --          664
+================================  ==========  ==========
+
+The slew pass swapped 6 of 7 drivers faster; the 4 drivers left over the
+limit were already SL. The final database was written at 21:28.
+
+.. image:: rel-5.png
+   :alt: routed and filled malabo_ftr of run rel-5
+
+*The routed and filled layout of run rel-5, drawn by*
+``flow/layout_picture.py`` *from its* ``final.def``.
