@@ -168,27 +168,37 @@ proc swap_for_slew {} {
 # On each path that misses hold, the cell of the data path (the launching
 # register included) with the most setup slack goes one flavour slower, if it
 # keeps setup_reserve of setup slack, until the path meets hold_target or no
-# cell is left to slow. The clock tree is not touched.
+# cell is left to slow. The clock tree is not touched. Each pass first reads
+# every path's output pins, then their setup slack, then swaps: reading a
+# pin's setup slack while min paths are still held makes OpenSTA rebuild
+# them, and it aborted on the stale paths in run rel-5 (run hold-1).
 proc swap_for_hold {hold_target setup_reserve} {
     set swaps 0
     for {set pass 0} {$pass < 10} {incr pass} {
         set paths [find_timing_paths -path_delay min -slack_max $hold_target \
                        -group_path_count 1000 -endpoint_path_count 1]
-        # Choose a cell on every path first and swap them after, since a swap
-        # rebuilds the timing graph's edges under the paths still to be read
-        # (OpenSTA aborted on a stale edge in run rel-5)
-        set chosen {}
+        set path_pins {}
         foreach path_end $paths {
-            set best ""
-            set best_slack $setup_reserve
+            set outputs {}
             foreach pin [[$path_end path] pins] {
                 set name [get_full_name $pin]
                 if {[string match */CLK $name]} {
                     break
                 }
-                if {[get_property $pin direction] ne "output"} {
-                    continue
+                if {[get_property $pin direction] eq "output"} {
+                    lappend outputs $name
                 }
+            }
+            lappend path_pins $outputs
+        }
+        set count [llength $paths]
+        unset paths
+        set chosen {}
+        foreach outputs $path_pins {
+            set best ""
+            set best_slack $setup_reserve
+            foreach name $outputs {
+                set pin [get_pins $name]
                 set cell [get_cells -quiet -of_objects $pin]
                 if {$cell eq ""} {
                     continue
@@ -209,7 +219,7 @@ proc swap_for_hold {hold_target setup_reserve} {
                 incr changed
             }
         }
-        puts "Hold pass $pass: [llength $paths] paths under $hold_target ps, $changed cells swapped slower"
+        puts "Hold pass $pass: $count paths under $hold_target ps, $changed cells swapped slower"
         incr swaps $changed
         if {!$changed} {
             break
@@ -220,13 +230,8 @@ proc swap_for_hold {hold_target setup_reserve} {
 
 # Slew first, since its faster drivers can take hold away, then hold
 puts "Swapped [swap_for_slew] drivers faster for slew"
-# The hold pass is off: on run rel-5's route OpenSTA aborted in it twice (an
-# edge index out of range in its timing graph), once with swaps between the
-# paths of a pass and once with every cell chosen first, after the setup and
-# slew swaps of the same session. On rel-4's route it ran (run repair-1). The
-# cause is not found, so hold after the route stays as routed. The switch
-# stands here and not in the settings, which every stage reads.
-set route_hold_swaps 0
+# The hold pass can be switched off here; it is on.
+set route_hold_swaps 1
 if {$route_hold_swaps} {
     puts "Swapped [swap_for_hold $route_hold_target $route_hold_setup_reserve] cells slower for hold"
 } else {
