@@ -68,6 +68,7 @@ repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0      
 gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,187.5
 ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --     --
 rel-5     bbea734, 74db54c      detailed route [18]_         -164.9    -34,397.8   -13.8      0         0      9,132.0
+hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0      --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -107,6 +108,8 @@ rel-5     bbea734, 74db54c      detailed route [18]_         -164.9    -34,397.8
    the post-route repair aborted and was run again from the route at
    74db54c; slack on the extracted route before repair, overflow of the
    first global route, router markers after 17 rounds
+.. [19] the post-route hold pass alone on rel-5's repaired route; slack on
+   the extracted route after it
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -191,5 +194,8 @@ ci-11     the CI's steps pass from a fresh clone with an empty HOME,
           47 min 52 s at low priority beside run rel-5
 rel-5     up to 21 router rounds: 17 took the route to no marker;
           setup before repair -164.9 ps; the repair's hold pass aborted
-          and was mended
+          and was switched off; the base restarted from the route
+hold-1    the abort came from reading setup slack while min paths
+          were held; mended, the pass takes hold at FF only from
+          -13.8 to -10.3 ps
 ========  ==========================================================
