@@ -69,6 +69,7 @@ gr-1      bbea734, scratch      global route [16]_           +0.1      0.0      
 ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --     --
 rel-5     bbea734, 74db54c      detailed route [18]_         -164.9    -34,397.8   -13.8      0         0      9,132.0
 hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0      --
+eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -195,6 +196,8 @@ ci-11     the CI's steps pass from a fresh clone with an empty HOME,
 rel-5     up to 21 router rounds: 17 took the route to no marker;
           setup before repair -164.9 ps; the repair's hold pass aborted
           and was switched off; the base restarted from the route
+eco-5     the ECO on rel-5's base: 147 cells added, none moved; its
+          route was stopped for memory beside the base's sign-off
 hold-1    the abort came from reading setup slack while min paths
           were held; mended, the pass takes hold at FF only from
           -13.8 to -10.3 ps
