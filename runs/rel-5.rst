@@ -120,3 +120,47 @@ limit were already SL. The final database was written at 21:28.
 
 *The routed and filled layout of run rel-5, drawn by*
 ``flow/layout_picture.py`` *from its* ``final.def``.
+
+Own checks and sign-off
+-----------------------
+
+``make signoff-base`` at commit 335c11a, after the repair, final stage and
+GDS: ``check-final`` passes (79 of 79, SLVT 22.6% of 72,408 cells),
+``check-scan-shift`` passes (8 chains) and ``check-x-reset`` passes;
+``check-clocks`` fails (``core_clk`` register skew 120.1 ps at SS and 82.1 ps
+at FF against 30 ps, latest sink 373.4 ps against 300 ps, SRAMs up to 27.5 ps
+at SS and 40.2 ps at FF after the register mean). ``signoff run`` with
+``--record`` at 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL malabo_ftr (not signed off): 23 passed; failed: routing, drc,
+   lvs; open: slack, electrical; not applicable: lock, frozen, antenna,
+   rebuilt, levels, record
+
+=============  ============================================================
+check          rel-5
+=============  ============================================================
+routing        every item passes: 0 opens, 0 shorts, 0 violations of 73,655
+               signal nets; failed only on its pending row, since removed
+drc            the deck's 258 rules on 82 of the die's 408 windows: no
+               marker of a rule that stock blocks do not break (rel-4: M8.L.1
+               126, M8.S.1 56); 51,436 markers in 16 rules that stock blocks
+               break too; failed only on its pending row, since removed
+lvs            0 shorts, 0 opens of 73,657 nets, every port labelled;
+               failed only on its pending row, since removed
+slack          setup met at every corner (+0.03 ps at SS); hold at FF
+               -14.5 ps on 245 endpoints (1.21 ns in all), at TT -9.9 ps on
+               57, worst from ``s_slope_tdata[111]`` to
+               ``u_slope_ingest/entry_word[111]``; shift hold at SS -0.3 ps at
+               ``scan_in[0]``
+electrical     slew over 320 ps on 56 pins at SS, 55 at FF, 42 at TT, worst
+               340.4 ps at ``g_lane[1].u_lane/_42698_/B``
+clocks         16 of 16 items pass
+ir             VDD 1.84% (12.9 mV), VSS 1.96% (13.7 mV) against 3%
+power          102.2 mW at TT over the workload frame
+mutants        passes, the two survivors proved equivalent as before
+=============  ============================================================
+
+The sign-off run ended at 22:36; ``runs/signoff.csv`` holds its recorded
+figures.
