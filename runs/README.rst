@@ -67,7 +67,7 @@ cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0      
 repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46     9,178.4
 gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,187.5
 ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --     --
-rel-5     bbea734, 74db54c      detailed route [18]_         -164.9    -34,397.8   -13.8      0         0      9,132.0
+rel-5     bbea734 to 335c11a    sign-off [18]_               met       met         -14.5      0         0      9,132.0
 hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0      --
 eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
@@ -106,9 +106,9 @@ eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --       
 .. [17] the post-route repair alone on rel-4's detailed route; slack on the
    extracted route after repair, the router markers of rel-4's route
 .. [18] ``make signoff`` from a fresh clone of bbea734 to the detailed route;
-   the post-route repair aborted and was run again from the route at
-   74db54c; slack on the extracted route before repair, overflow of the
-   first global route, router markers after 17 rounds
+   the post-route repair aborted and ``make signoff-base`` ran again from the
+   route at 335c11a; slack from the sign-off run (setup +0.03 ps), overflow
+   of the first global route, router markers after 17 rounds
 .. [19] the post-route hold pass alone on rel-5's repaired route; slack on
    the extracted route after it
 
@@ -194,8 +194,8 @@ gr-1      slew repaired on the global route's wires in 47 s: none
 ci-11     the CI's steps pass from a fresh clone with an empty HOME,
           47 min 52 s at low priority beside run rel-5
 rel-5     up to 21 router rounds: 17 took the route to no marker;
-          setup before repair -164.9 ps; the repair's hold pass aborted
-          and was switched off; the base restarted from the route
+          routing, DRC and LVS pass at sign-off; setup met by swaps;
+          hold -14.5 ps and 56 slew pins open; not signed off
 eco-5     the ECO on rel-5's base: 147 cells added, none moved; its
           route was stopped for memory beside the base's sign-off
 hold-1    the abort came from reading setup slack while min paths
