@@ -10,8 +10,9 @@ clock, feed and test the tile in the chip. The function is given in
 :doc:`specification`, and the ports and registers in :doc:`interface`.
 
 The tile is not signed off yet. Every figure below names the run that made it.
-The views of release 1.0 come from run ``rel-3``, whose route is not clean
-(see Open items).
+The latest views come from run ``rel-5``, whose route is clean (routing, DRC
+and LVS pass at sign-off) but whose hold and slew are not (see Open items).
+The views of the ECO revision have not been built from rel-5.
 
 Views
 -----
@@ -168,28 +169,29 @@ Clock insertion and skew
 
 You must balance the top's clock tree against the tile's insertion delay.
 The figures below come from the timing-view sessions of ``make views`` on
-run ``rel-3``, rising edges, with the clock ports undriven and the extracted
-wires of its final database. The latency range is that of the register and
-SRAM clock pins, and the skew is the spread of that range.
+run ``rel-5`` (commit 335c11a's view scripts), rising edges, with the clock
+ports undriven and the extracted wires of its final database. The latency
+range is that of the register and SRAM clock pins, and the skew is the
+spread of that range.
 
 ==================================  ============  ============  ============
-figure (run ``rel-3``)              SS            TT            FF
+figure (run ``rel-5``)              SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                208.3-348.5   152.9-273.8   121.5-232.4
-``core_clk`` spread                 140.2         120.9         110.8
-``core_clk`` mean register arrival  260.6         198.3         163.4
-``fabric_clk`` latency              58.0-72.8     43.8-56.0     35.7-46.5
-``fabric_clk`` spread               14.8          12.1          10.8
-``fabric_clk`` mean arrival         65.0          49.6          40.8
-setup WNS                           -140.6        +80.4         +155.7
-hold WNS                            +9.9          +5.6          -2.3
+``core_clk`` latency                211.2-345.4   156.4-268.5   125.4-225.6
+``core_clk`` spread                 134.3         112.2         100.3
+``core_clk`` mean register arrival  268.4         202.6         165.8
+``fabric_clk`` latency              58.1-73.7     43.9-56.7     35.8-47.1
+``fabric_clk`` spread               15.6          12.8          11.3
+``fabric_clk`` mean arrival         65.5          49.9          41.1
+setup WNS                           0.0           +166.8        +232.6
+hold WNS                            +3.6          -8.3          -13.5
 ==================================  ============  ============  ============
 
 All times are in ps. Port budgets count from the mean register arrival, so
 a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
-300 ps to the latest sink), and the slack above is that of a route that was
-not repaired after routing, so balance the top against the views of a
+300 ps to the latest sink), and hold at TT and FF misses on the slope inputs
+into the ingest registers, so balance the top against the views of a
 signed-off run, not against these figures.
 
 M7 keep-out and power feed
@@ -290,14 +292,13 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off. In run ``rel-3`` the detailed route ended with
-  12,310 router markers after four bounded rounds, in the centre band under
-  the coefficient row, so the GDS, the abstract's pins and the parasitics
-  come from a layout that is not clean.
-* The post-route repair did not run in ``rel-3``, so its final database is
-  the detailed route itself. Setup at SS misses by 140.6 ps and hold at FF by
-  2.3 ps in the views sessions.
+* The tile is not signed off. Run ``rel-5``'s sign-off passes routing, DRC
+  and LVS and meets setup, but hold misses by 14.5 ps at FF on 245
+  endpoints, most of them ``s_slope_tdata`` inputs into the ingest
+  registers, and 56 pins exceed the 320 ps slew limit at SS.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
+* The ECO revision's views were not rebuilt on rel-5; its last build (run
+  eco-4) is on rel-4's base.
 * The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.
