@@ -190,8 +190,8 @@ hold WNS                            +3.6          -8.3          -13.5
 All times are in ps. Port budgets count from the mean register arrival, so
 a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
-300 ps to the latest sink), and hold at TT and FF misses on the slope inputs
-into the ingest registers, so balance the top against the views of a
+300 ps to the latest sink), and hold at TT and FF misses, at worst on input
+ports, so balance the top against the views of a
 signed-off run, not against these figures.
 
 M7 keep-out and power feed
@@ -294,8 +294,8 @@ Open items
 
 * The tile is not signed off. Run ``rel-5``'s sign-off passes routing, DRC
   and LVS and meets setup, but hold misses by 14.5 ps at FF on 245
-  endpoints, most of them ``s_slope_tdata`` inputs into the ingest
-  registers, and 56 pins exceed the 320 ps slew limit at SS.
+  endpoints (the ten worst in sign-off's report start at ``s_slope_tdata``
+  and ``haddr`` inputs), and 56 pins exceed the 320 ps slew limit at SS.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision's views were not rebuilt on rel-5; its last build (run
