@@ -164,3 +164,12 @@ mutants        passes, the two survivors proved equivalent as before
 
 The sign-off run ended at 22:36; ``runs/signoff.csv`` holds its recorded
 figures.
+
+Views
+-----
+
+``make views`` at commit 335c11a's view scripts, in a clone of its own with
+``VIEW_DB`` naming rel-5's build folder, from 22:21 to 22:35: every view was
+written (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both
+modes, the pin order file). The timing sessions' clock figures and slack are
+those of the integration notes (Clock insertion and skew).
