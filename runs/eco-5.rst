@@ -1,7 +1,8 @@
 Run eco-5: the ECO revision on rel-5's base, stopped in its route
 ==================================================================
 
-The ECO stages of commit 335c11a in a clone of their own, on a copy of run
+The ECO stages of commit 5aa0875 (whose repair, like 335c11a's, has no hold
+pass) in a clone of their own, on a copy of run
 rel-5's final database, netlist and reports (``ECO_BASE`` naming the copy),
 started once rel-5's GDS existed, beside rel-5's own checks and sign-off
 run. The patched RTL was synthesized in the same clone beforehand.
