@@ -30,3 +30,9 @@ signoff-eco`` then began the route again, and it was stopped by hand, as
 was the rest of the ECO run. No ECO route, GDS, own check or sign-off figure
 of this run exists. The ECO revision's latest figures remain those of run
 eco-4.
+
+After the base's sign-off had ended, ``make eco-gds`` was started again in
+the same clone at 22:38, with nothing else running. The ECO route's first
+round left 6,133 markers after 12.7 minutes (peak 29.9 GB), against 5,940
+after eco-4's single round; later rounds were still running when this
+record was written, and no later figure of this run is recorded.
