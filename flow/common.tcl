@@ -211,15 +211,47 @@ proc repair_ties {} {
 # scan ports get the shift constraints' minimum budgets: 0 ps outside, from the
 # mean register arrival of their clock (fabric_clk for chain 7, core_clk for
 # the others). Setup is left untimed on them, as the functional mode leaves it.
-proc time_scan_ports_for_hold {} {
+# An input delay other than 0, such as -$port_hold_margin, tightens the
+# inputs' budget for repair (see hold_inputs_with_margin).
+proc time_scan_ports_for_hold {{input_delay 0}} {
     unset_case_analysis [get_ports {scan_in[*]}]
     set core [at_mean_arrival core_clk]
     set fabric [at_mean_arrival fabric_clk]
     for {set chain 0} {$chain < 8} {incr chain} {
         set outside [expr {$chain == 7 ? $fabric : $core}]
-        set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min $input_delay [get_ports "scan_in\[$chain\]"]
         set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
     }
+}
+
+# Functional inputs by the clock of their budget, as in the functional SDC
+proc budgeted_inputs {} {
+    return [list core_clk [get_ports {s_slope_tdata[*] s_slope_tvalid s_slope_tlast s_slope_tuser m_layer_tready}] \
+                fabric_clk [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]]
+}
+
+# Set the functional inputs' minimum budget, from the mean register arrival
+# of their clock. The specification's budget is 0 ps outside; repair is given
+# -$port_hold_margin, so that an input path keeps that much hold slack over
+# the clock arrivals that the detailed route moves (see port_hold_margin in
+# the settings). The old minimum delays are removed first, since the mean
+# register may have changed since the SDC was read.
+proc set_input_hold_budget {delay} {
+    foreach {clock ports} [budgeted_inputs] {
+        unset_input_delay -min $ports
+        set_input_delay {*}[at_mean_arrival $clock] -min $delay $ports
+    }
+}
+
+# Repair hold with the tightened input budgets, scan ports timed, then put
+# the functional constraints back
+proc repair_hold_with_port_margin {} {
+    global hold_margin port_hold_margin
+    time_scan_ports_for_hold [expr {-$port_hold_margin}]
+    set_input_hold_budget [expr {-$port_hold_margin}]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set_input_hold_budget 0
+    untime_scan_ports
 }
 
 # Put the scan ports back as the functional constraints have them

@@ -149,6 +149,14 @@ set register_reach 25
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10
+# The inputs' hold budget is 0 ps outside from the mean register arrival, so
+# an input path's hold slack moves with every clock arrival against that mean.
+# Run rel-5's detailed route moved the slope inputs into u_slope_ingest from
+# +10.1 ps at FF on the global route's wires to -14.5 ps at sign-off (246
+# endpoints, 0.157 ns reference against 0.183 ns capture), and scan_in[0]
+# into the ungated branch to -0.3 ps at SS in shift mode. Hold repair at
+# global route gives the inputs this much more than hold_margin (ps).
+set port_hold_margin 30
 # Hold after the detailed route, repaired by flavour swaps alone: each path
 # is brought to this slack, slowing only cells that keep the setup reserve.
 # Run rel-4 left one shift path at FF -3.6 ps after the route, behind a
@@ -163,8 +171,11 @@ set route_hold_setup_reserve 40.0
 # nets (u_coefficient_store/_1237_, 381.6 ps routed) fell from 285 to 218 ps
 # on the placed wires.
 set design_repair_margin 20
-# and again on the global route's wires, closer to the routed ones
-set route_repair_margin 10
+# and again on the global route's wires, closer to the routed ones. At 10%,
+# three nets of lane 1 (53 to 88 loads, 30 to 40 um across) came out of run
+# rel-5's detailed route up to 340 ps at SS, 18% over the 288 ps that the
+# global route's wires had kept them under, and 56 pins failed sign-off.
+set route_repair_margin 20
 
 # Global route
 # Capacity held back for the detailed router, by layer. A flat 0.25 left most

@@ -51,10 +51,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -verbose
 
 # Repair setup, then hold with a margin, at both corners
+# The inputs get port_hold_margin more: run rel-5's route took the slope
+# inputs from +10.1 ps here to -14.5 ps at FF in sign-off.
 repair_timing -setup -repair_tns 100 -max_passes $setup_repair_passes -verbose
-time_scan_ports_for_hold
-repair_timing -hold -hold_margin $hold_margin -verbose
-untime_scan_ports
+repair_hold_with_port_margin
 file delete -force $report_dir/congestion.rpt
 global_route -start_incremental
 detailed_placement
