@@ -749,12 +749,29 @@ against overflow are bounded at 10, and the non-default rule that the tree
 builder puts on the clock roots is taken off first, because the router
 otherwise gave it up three nets at a time and did not finish.
 
-The stage then repairs setup and hold at SS and FF on the routed parasitics,
-with ``scan_en`` freed as after the tree, legalizes the new cells and
-reroutes the nets that changed. Slew and capacitance are not repaired again,
-because ``repair_design`` on the routed parasitics took over 40 minutes and
-changed few nets. The stage writes the guides, from which ``make congestion``
-draws the routing demand.
+The stage then repairs on the routed parasitics, with ``scan_en`` freed as
+after the tree: slew and capacitance with a margin of 20% under the limits
+(``route_repair_margin``), then setup, then hold at SS and FF with 10 ps of
+margin (``hold_margin``). It legalizes the new cells and reroutes the nets
+that changed, and writes the guides, from which ``make congestion`` draws the
+routing demand. In run route-6, before the floorplan and grid were reworked,
+the slew repair took over 40 minutes; on the reworked floorplan it takes
+under a minute (run gr-1). At a 10% margin three lane nets of 53 to 88 loads
+came out of run rel-5's detailed route 18% over the slew that they had here,
+up to 340 ps at SS, so the margin is 20%.
+
+The inputs' hold budget in the specification is 0 ps outside, counted from
+the mean register arrival of the port's clock, so an input path's hold
+slack moves with every clock arrival that the route moves against that mean.
+Run rel-5's detailed route took the slope inputs into ``u_slope_ingest``
+from at least +10.1 ps of hold at FF here to -14.5 ps at sign-off (246
+endpoints), and ``scan_in[0]`` to -0.3 ps at SS in shift mode. For the hold
+repair of this stage only, the inputs' minimum delay is therefore set to
+-30 ps (``port_hold_margin``) against the same mean, the scan inputs'
+included, and put back to 0 ps afterwards. On rel-5's clock tree the stage
+then ended with 73,560 cells, 1,152 more than rel-5's, almost all of them
+hold buffers on input paths, and with setup at +1.9 ps and hold at FF
++10.3 ps (run close-1).
 
 The SRAMs block M1 to M4, so M6 is the only horizontal layer across them. In
 every run so far most of the overflow is horizontal and lies over the macros:

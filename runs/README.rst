@@ -70,6 +70,7 @@ ci-11     bbea734, clean        scan [5]_                    --        --       
 rel-5     bbea734 to 335c11a    sign-off [18]_               met       met         -14.5      0         0      9,132.0
 hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0      --
 eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --     --
+fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0         10.2       0         --     9,333.7
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -111,6 +112,8 @@ eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --       
    of the first global route, router markers after 17 rounds
 .. [19] the post-route hold pass alone on rel-5's repaired route; slack on
    the extracted route after it
+.. [20] a scratch clone on rel-5's global placement database, with a
+   fanout limit that the flow does not keep
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -201,4 +204,7 @@ eco-5     the ECO on rel-5's base: 147 cells added, none moved; its
 hold-1    the abort came from reading setup slack while min paths
           were held; mended, the pass takes hold at FF only from
           -13.8 to -10.3 ps
+fanout-1  a fanout limit of 24 at placement repair: 1,363 buffers in
+          805 nets, global route unchanged; not carried into the flow
+          without a detailed route to judge it
 ========  ==========================================================
