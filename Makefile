@@ -89,8 +89,14 @@ route: $(BUILD)/12_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/12_route.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl $(SETTINGS) $(SDC)
+$(BUILD)/12_route_raw.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl $(SETTINGS) $(SDC)
 	$(OPENROAD_ROUTE) flow/detail_route.tcl -log $(BUILD)/logs/12_route.log
+
+# The route fix sizes up the drivers of slew misses and routes again the nets
+# of those drivers and of the router's last markers, if there are any; a
+# route without either is copied as it is
+$(BUILD)/12_route.odb: $(BUILD)/12_route_raw.odb flow/route_fix.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD_ROUTE) flow/route_fix.tcl -log $(BUILD)/logs/12_route_fix.log
 
 # Slew, capacitance, setup and hold repair on the extracted routed wires, as
 # an ECO of the routed database; ROUTE_REPAIR_STOP=global_route stops it

@@ -164,6 +164,12 @@ set port_hold_margin 30
 # route one swap (the launching register, L to R) took it to +2.5 ps.
 set route_hold_target 2.0
 set route_hold_setup_reserve 40.0
+# Setup after the detailed route, where the resizer's swaps leave a path
+# under this slack (ps): its cells go one flavour faster if each keeps the
+# hold reserve (ps) at its output. Run close-1's swaps ended at -0.009 ps on
+# one endpoint whose path still held R and L cells.
+set route_setup_target 2.0
+set route_setup_hold_reserve 10.0
 # Slew and capacitance are repaired after the tree with this margin (percent)
 # under the limits, for the routed wires' detours. Without it, 66 pins came
 # out over 320 ps at SS after rel-4's detailed route; with it, rel-4's tree

@@ -41,4 +41,5 @@ while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
 puts "Antenna repair took $antenna_rounds rounds"
 check_antennas -report_file $report_dir/antenna.rpt
 
-save_stage 12_route.odb
+# The route fix stage reads this route and writes 12_route.odb
+save_stage 12_route_raw.odb

@@ -228,6 +228,77 @@ proc swap_for_hold {hold_target setup_reserve} {
     return $swaps
 }
 
+# Repair setup by flavour where the resizer left paths under the target
+# The resizer's swaps stopped with one endpoint at -0.009 ps at SS on run
+# close-1's route, on a path that still held R and L cells. On each path
+# under setup_target, every R cell of the data path goes to L, or where none
+# is left every L cell to SL, if the cell's output keeps hold_reserve of hold
+# slack, for up to ten passes. The target stands a little above zero, since
+# sign-off extracts the route again.
+proc swap_for_setup {setup_target hold_reserve} {
+    set swaps 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set paths [find_timing_paths -path_delay max -slack_max $setup_target \
+                       -group_path_count 1000 -endpoint_path_count 1]
+        set path_pins {}
+        foreach path_end $paths {
+            set outputs {}
+            set launched 0
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                if {[string match */CLK $name]} {
+                    # Skip the launch clock; stop at the capture clock
+                    if {$launched} {
+                        break
+                    }
+                    set launched 1
+                    continue
+                }
+                if {$launched && [get_property $pin direction] eq "output"} {
+                    lappend outputs $name
+                }
+            }
+            lappend path_pins $outputs
+        }
+        set count [llength $paths]
+        unset paths
+        set chosen {}
+        foreach outputs $path_pins {
+            foreach flavour {R L} {
+                set cells {}
+                foreach name $outputs {
+                    set pin [get_pins $name]
+                    set cell [get_cells -quiet -of_objects $pin]
+                    if {$cell eq "" || ![string match *_ASAP7_75t_$flavour [get_property $cell ref_name]]} {
+                        continue
+                    }
+                    if {[get_property $pin slack_min] > $hold_reserve} {
+                        lappend cells $cell
+                    }
+                }
+                if {[llength $cells]} {
+                    foreach cell $cells {
+                        dict set chosen [get_full_name $cell] $cell
+                    }
+                    break
+                }
+            }
+        }
+        set changed 0
+        foreach cell [dict values $chosen] {
+            if {[swap_flavour $cell 1] ne ""} {
+                incr changed
+            }
+        }
+        puts "Setup pass $pass: $count paths under $setup_target ps, $changed cells swapped faster"
+        incr swaps $changed
+        if {!$changed} {
+            break
+        }
+    }
+    return $swaps
+}
+
 # Slew first, since its faster drivers can take hold away, then hold
 puts "Swapped [swap_for_slew] drivers faster for slew"
 # The hold pass can be switched off here; it is on.
@@ -237,6 +308,7 @@ if {$route_hold_swaps} {
 } else {
     puts "Hold is not repaired after the route (route_hold_swaps 0)"
 }
+puts "Swapped [swap_for_setup $route_setup_target $route_setup_hold_reserve] cells faster for setup"
 
 # Check that only flavours changed
 set swapped 0

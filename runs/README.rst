@@ -71,6 +71,7 @@ rel-5     bbea734 to 335c11a    sign-off [18]_               met       met      
 hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0      --
 eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --     --
 fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0         10.2       0         --     9,333.7
+ci-12     3a58b98, clean        scan [5]_                    --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -207,4 +208,6 @@ hold-1    the abort came from reading setup slack while min paths
 fanout-1  a fanout limit of 24 at placement repair: 1,363 buffers in
           805 nets, global route unchanged; not carried into the flow
           without a detailed route to judge it
+ci-12     the CI's steps pass from a fresh clone with an empty HOME,
+          54 min 41 s at the lowest priority beside run close-1's route
 ========  ==========================================================

@@ -1,0 +1,277 @@
+# Last router markers and slew misses: an ECO of the detailed route
+
+# The detailed route stage can end its bounded rounds with a few markers left,
+# and later rounds over the whole die move them only slowly (run close-1:
+# 5 markers from round 13 to 19 and 1 after round 20). The route's wires can
+# also leave nets over the slew limit whose drivers no flavour swap of the
+# repair stage can bring under it (run close-1: one lane 0 net at 331 ps with
+# an SL driver, after rel-5's 56 pins). This stage edits the route as the
+# ECO does, in three sessions:
+#   probe  extract the detailed route stage's route (12_route_raw.odb) and
+#          list the nets over the slew limit at SS
+#   edit   size up each such driver one step, legalize it with every other
+#          cell locked, drop the wires of its nets and of the signal nets
+#          that the markers name, route those nets globally again
+#   route  route the nets without wires, every other net keeping its wires
+# A route without markers and without slew misses is copied as it is. The
+# stage writes 12_route.odb.
+
+source flow/common.tcl
+set mode [expr {[info exists ::env(ROUTE_FIX_MODE)] ? $::env(ROUTE_FIX_MODE) : "main"}]
+set probe_file $report_dir/route_fix_slew.txt
+set edit_odb 12_route_fix_edit.odb
+set edit_guide $build_dir/12_route_fix.guide
+
+# Count the markers of a router report and name their nets
+proc marker_report {report} {
+    if {![file exists $report]} {
+        error "the router wrote no marker report $report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all -line {^\s*violation type:} $text]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+        lappend names $name
+    }
+    return [list $markers [lsort -unique $names]]
+}
+
+# Find a net by the name that a report gives, brackets escaped or not
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    return $net
+}
+
+# Probe: the drivers of the nets over the slew limit on the extracted route
+# Extraction rewrites the wires in the database that it reads (run rel-4), so
+# this session saves nothing.
+if {$mode eq "probe"} {
+    read_libraries SS
+    read_db $build_dir/12_route_raw.odb
+    source $platform_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/12_route_fix_probe.spef
+    read_spef $build_dir/12_route_fix_probe.spef
+    set ::clock_tree_built 1
+    read_constraints constraints/malabo_ftr_func.sdc
+    with_output_to_variable text { report_check_types -max_slew -violators -max_count 100000 }
+    set drivers {}
+    set pins 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        incr pins
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            # A port's own slew
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+        }
+    }
+    set handle [open $probe_file w]
+    dict for {cell net} $drivers {
+        puts $handle [list $cell $net]
+    }
+    close $handle
+    puts "Probe: $pins pins over the slew limit at SS, on the nets of [dict size $drivers] drivers"
+    exit
+}
+
+# Route: the nets without wires, on the edit's guides
+if {$mode eq "route"} {
+    open_stage $edit_odb
+    read_guides $edit_guide
+    set block [ord::get_db_block]
+    # Keep guides only on the nets without wires
+    # With a guide on every net the router takes the whole design as new and
+    # lays it over the routed wires (run rel-3).
+    set guided 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        } elseif {[llength [$net getGuides]]} {
+            incr guided
+        }
+    }
+    puts "Routing $guided nets without wires; every other net keeps its wires"
+    set_routing_layers -signal [join $route_layers -]
+    detailed_route -droute_end_iter $route_rounds -output_drc $report_dir/route_drc.rpt -verbose 1
+    lassign [marker_report $report_dir/route_drc.rpt] markers names
+    puts "After the route fix: $markers markers"
+    # The rerouted nets may need diodes, as after the detailed route
+    set antenna_rounds 0
+    while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
+        repair_antennas
+        detailed_route -droute_end_iter $antenna_route_rounds -output_drc $report_dir/route_drc.rpt -verbose 1
+        lassign [marker_report $report_dir/route_drc.rpt] markers names
+        incr antenna_rounds
+    }
+    puts "Antenna repair took $antenna_rounds rounds"
+    check_antennas -report_file $report_dir/antenna.rpt
+    save_stage 12_route.odb
+    exit
+}
+
+# Main: probe, edit, route
+exec env ROUTE_FIX_MODE=probe openroad -no_init -no_splash -threads $threads -exit flow/route_fix.tcl \
+    -log $build_dir/logs/12_route_fix_probe.log >@ stdout 2>@ stderr
+set slew_drivers {}
+set handle [open $probe_file]
+foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line ne ""} {
+        lappend slew_drivers $line
+    }
+}
+close $handle
+lassign [marker_report $report_dir/route_drc.rpt] markers marker_nets
+puts "The detailed route left $markers markers, on nets: $marker_nets"
+puts "Nets over the slew limit at SS: [llength $slew_drivers]"
+file copy -force $report_dir/route_drc.rpt $report_dir/route_drc_before_fix.rpt
+if {$markers == 0 && ![llength $slew_drivers]} {
+    puts "No marker and no slew miss; the route stays as it is"
+    file copy -force $build_dir/12_route_raw.odb $build_dir/12_route.odb
+    exit
+}
+
+open_stage 12_route_raw.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+global_route -start_incremental
+
+# The next drive strength of a cell's own family and flavour
+# ASAP7 names a cell BASExDRIVE_ASAP7_75t_FLAVOUR, the drive written with p
+# for a point (x1p5) and a trailing f for the fast variants (x6f). Masters
+# that the flow does not use are skipped, except by a pattern that the cell's
+# own master matches: the scan flops are barred from synthesis and repair
+# (SDF*), and a scan flop may still take the next size of its own kind.
+proc drive_of {name} {
+    if {![regexp {^(.+?)x(\d+(?:p\d+)?)f?_ASAP7_75t_(L|R|SL)$} $name -> base drive flavour]} {
+        return ""
+    }
+    return [list $base [string map {p .} $drive] $flavour]
+}
+proc next_size {master_name} {
+    global dont_use
+    set own [drive_of $master_name]
+    if {$own eq ""} {
+        return ""
+    }
+    lassign $own base drive flavour
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            set other [drive_of $name]
+            if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 2] ne $flavour} {
+                continue
+            }
+            set skip 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $name] && ![string match $pattern $master_name]} {
+                    set skip 1
+                }
+            }
+            set other_drive [lindex $other 1]
+            if {!$skip && $other_drive > $drive && ($best eq "" || $other_drive < $best_drive)} {
+                set best $name
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+
+# Size up the drivers of the slew misses
+set touched [dict create]
+set resized {}
+foreach entry $slew_drivers {
+    lassign $entry cell_name net_name
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "slew driver $cell_name is not in the database"
+    }
+    set net [find_net $block $net_name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        puts "$net_name is a clock net, which this stage leaves to the tree; its slew miss stays"
+        continue
+    }
+    set old [[$inst getMaster] getName]
+    set new [next_size $old]
+    if {$new eq ""} {
+        puts "No larger size of $old for $cell_name; its slew miss stays"
+        continue
+    }
+    if {![$inst swapMaster [$db findMaster $new]]} {
+        error "cannot swap $cell_name from $old to $new"
+    }
+    puts "Sized $cell_name from $old to $new for net $net_name"
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
+# Legalize the resized cells with every other cell locked
+if {[llength $resized]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    connect_supplies
+}
+
+# The signal nets that the markers name
+# A supply net keeps its shapes, which the power grid stage drew; the signal
+# net beside it is routed again around them.
+foreach name $marker_nets {
+    set net [find_net $block $name]
+    if {$net eq "NULL"} {
+        error "marker net $name is not in the database"
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+    }
+}
+if {$markers && ![dict size $touched]} {
+    error "the $markers markers name supply nets only: $marker_nets"
+}
+
+# Drop the touched nets' wires and route them globally again
+dict for {name unused} $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "Dropped the wires of [dict size $touched] nets: [dict keys $touched]"
+global_route -end_incremental -congestion_report_file $report_dir/route_fix_congestion.rpt -allow_congestion
+write_guides $edit_guide
+save_stage $edit_odb
+
+exec env ROUTE_FIX_MODE=route openroad -no_init -no_splash -threads $threads -exit flow/route_fix.tcl \
+    -log $build_dir/logs/12_route_fix_route.log >@ stdout 2>@ stderr
