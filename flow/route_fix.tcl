@@ -38,13 +38,32 @@ proc marker_report {report} {
     return [list $markers [lsort -unique $names]]
 }
 
-# Find a net by the name that a report gives, brackets escaped or not
+# The spellings of a name with its brackets escaped and not
+# The database holds hierarchical names with escaped brackets
+# (g_lane\[1\].u_lane/...), the timer writes them without.
+proc name_variants {name} {
+    set plain [string map {\\ ""} $name]
+    return [lsort -unique [list $name $plain [string map {[ \\[ ] \\]} $plain]]]
+}
+
+# Find a net or a cell by the name that a report gives
 proc find_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
+    foreach variant [name_variants $name] {
+        set net [$block findNet $variant]
+        if {$net ne "NULL"} {
+            return $net
+        }
     }
-    return $net
+    return NULL
+}
+proc find_inst {block name} {
+    foreach variant [name_variants $name] {
+        set inst [$block findInst $variant]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    return NULL
 }
 
 # Probe: the drivers of the nets over the slew limit on the extracted route
@@ -197,10 +216,7 @@ set touched [dict create]
 set resized {}
 foreach entry $slew_drivers {
     lassign $entry cell_name net_name
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $cell_name]]
-    }
+    set inst [find_inst $block $cell_name]
     if {$inst eq "NULL"} {
         error "slew driver $cell_name is not in the database"
     }
