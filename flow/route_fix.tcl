@@ -236,9 +236,12 @@ foreach entry $slew_drivers {
     }
     puts "Sized $cell_name from $old to $new for net $net_name"
     lappend resized $inst
+    # Every net of the cell is routed again, its clock net too: the larger
+    # cell's pins stand elsewhere, so a wire kept to the old pin would leave
+    # the new one open.
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] 1
         }
     }
