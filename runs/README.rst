@@ -72,6 +72,7 @@ hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0      
 eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --     --
 fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0         10.2       0         --     9,333.7
 ci-12     3a58b98, clean        scan [5]_                    --        --          --         --        --     --
+close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009      +2.4       0         1      9,217.2
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -115,6 +116,9 @@ ci-12     3a58b98, clean        scan [5]_                    --        --       
    the extracted route after it
 .. [20] a scratch clone on rel-5's global placement database, with a
    fanout limit that the flow does not keep
+.. [21] rel-5's clock tree database in a fresh clone of 37f4132, ``make
+   signoff-base`` from the global route on; slack from the sign-off run,
+   router markers after 21 rounds
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -210,4 +214,7 @@ fanout-1  a fanout limit of 24 at placement repair: 1,363 buffers in
           without a detailed route to judge it
 ci-12     the CI's steps pass from a fresh clone with an empty HOME,
           54 min 41 s at the lowest priority beside run close-1's route
+close-1   30 ps more hold margin on the inputs at global route: hold
+          met at sign-off at every corner; one router marker, setup
+          -0.009 ps on one endpoint and one slew net at FF left
 ========  ==========================================================
