@@ -208,4 +208,7 @@ set route_layers {M2 M7}
 set route_rounds 20
 set antenna_route_rounds 2
 set eco_route_rounds 20
+# The route fix stage routes again the signal nets of the cells within this
+# distance (um) of each marker that the router left
+set route_fix_window 1.0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

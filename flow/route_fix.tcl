@@ -2,7 +2,7 @@
 
 # The detailed route stage can end its bounded rounds with a few markers left,
 # and later rounds over the whole die move them only slowly (run close-1:
-# 5 markers from round 13 to 19 and 1 after round 20). The route's wires can
+# 8 markers after rounds 13 to 15, 5 after 16 to 18, 1 after 19 and 20). The route's wires can
 # also leave nets over the slew limit whose drivers no flavour swap of the
 # repair stage can bring under it (run close-1: one lane 0 net at 331 ps with
 # an SL driver, after rel-5's 56 pins). This stage edits the route as the
@@ -35,7 +35,12 @@ proc marker_report {report} {
     foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
         lappend names $name
     }
-    return [list $markers [lsort -unique $names]]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline -line \
+                                     {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    return [list $markers [lsort -unique $names] $boxes]
 }
 
 # The spellings of a name with its brackets escaped and not
@@ -152,7 +157,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
     }
 }
 close $handle
-lassign [marker_report $report_dir/route_drc.rpt] markers marker_nets
+lassign [marker_report $report_dir/route_drc.rpt] markers marker_nets marker_boxes
 puts "The detailed route left $markers markers, on nets: $marker_nets"
 puts "Nets over the slew limit at SS: [llength $slew_drivers]"
 file copy -force $report_dir/route_drc.rpt $report_dir/route_drc_before_fix.rpt
@@ -279,6 +284,35 @@ foreach name $marker_nets {
 if {$markers && ![dict size $touched]} {
     error "the $markers markers name supply nets only: $marker_nets"
 }
+
+# The signal nets of the cells around each marker
+# A marker that the router's rounds did not clear sits where the routes are
+# crowded: run close-2's route fix rerouted the marked net alone and left
+# the same M3 clash with VSS, 50 nm away. Its neighbours' nets are routed
+# again with it, so that the router can move them too.
+set neighbours 0
+foreach box $marker_boxes {
+    lassign $box x0 y0 x1 y1
+    set margin $route_fix_window
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        if {[um [$bbox xMax]] < $x0 - $margin || [um [$bbox xMin]] > $x1 + $margin ||
+            [um [$bbox yMax]] < $y0 - $margin || [um [$bbox yMin]] > $y1 + $margin} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] 1
+                incr neighbours
+            }
+        }
+    }
+}
+puts "Routing again $neighbours signal nets of the cells within $route_fix_window um of a marker"
 
 # Drop the touched nets' wires and route them globally again
 dict for {name unused} $touched {

@@ -242,19 +242,17 @@ proc swap_for_setup {setup_target hold_reserve} {
                        -group_path_count 1000 -endpoint_path_count 1]
         set path_pins {}
         foreach path_end $paths {
+            # The path's pins run from the endpoint back to the clock source,
+            # so the data path ends at the launching register's clock pin.
+            # Read forward, the first pass of run close-2 took the launch
+            # clock's buffers for the data path and swapped 9 of them.
             set outputs {}
-            set launched 0
             foreach pin [[$path_end path] pins] {
                 set name [get_full_name $pin]
                 if {[string match */CLK $name]} {
-                    # Skip the launch clock; stop at the capture clock
-                    if {$launched} {
-                        break
-                    }
-                    set launched 1
-                    continue
+                    break
                 }
-                if {$launched && [get_property $pin direction] eq "output"} {
+                if {[get_property $pin direction] eq "output"} {
                     lappend outputs $name
                 }
             }
