@@ -73,6 +73,8 @@ eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --       
 fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0         10.2       0         --     9,333.7
 ci-12     3a58b98, clean        scan [5]_                    --        --          --         --        --     --
 close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009      +2.4       0         1      9,217.2
+close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0         +2.4       --        1      9,217.3
+fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        0      --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -119,6 +121,12 @@ close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009   
 .. [21] rel-5's clock tree database in a fresh clone of 37f4132, ``make
    signoff-base`` from the global route on; slack from the sign-off run,
    router markers after 21 rounds
+.. [22] close-1's detailed route in a fresh clone, ``make signoff-base``
+   from the route fix stage on, brought forward over four commits (see its
+   record); slack after the post-route repair, timed again in a fresh
+   session at SS; router markers after the route fix
+.. [23] the route fix stage alone on close-2's fixed route, in a scratch
+   folder; router markers after its route
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -217,4 +225,9 @@ ci-12     the CI's steps pass from a fresh clone with an empty HOME,
 close-1   30 ps more hold margin on the inputs at global route: hold
           met at sign-off at every corner; one router marker, setup
           -0.009 ps on one endpoint and one slew net at FF left
+close-2   the route fix stage: one sizing step left the two long lane
+          nets over the slew limit, and rerouting the marked net alone
+          left its marker; the mended setup pass reached +2.0 ps
+fix-3     rerouting the nets around the marker too took the route to
+          no marker
 ========  ==========================================================
