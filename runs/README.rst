@@ -75,6 +75,7 @@ ci-12     3a58b98, clean        scan [5]_                    --        --       
 close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009      +2.4       0         1      9,217.2
 close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0         +2.4       --        1      9,217.3
 fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        0      --
+close-3   11e5d0c, fix-3 route  post-route repair [24]_      --        --          --         --        0      --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -127,6 +128,8 @@ fix-3     11e5d0c, scratch      route fix [23]_              --        --       
    session at SS; router markers after the route fix
 .. [23] the route fix stage alone on close-2's fixed route, in a scratch
    folder; router markers after its route
+.. [24] fix-3's route in a fresh clone, ``make signoff-base`` from the
+   post-route repair on; its sign-off had not ended when the row was written
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -230,4 +233,6 @@ close-2   the route fix stage: one sizing step left the two long lane
           left its marker; the mended setup pass reached +2.0 ps
 fix-3     rerouting the nets around the marker too took the route to
           no marker
+close-3   fix-3's route repaired: 22 slew pins of one net left; its
+          sign-off had not ended when this was written
 ========  ==========================================================
