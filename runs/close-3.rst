@@ -10,7 +10,8 @@ built, so it is not the uninterrupted run from a clean checkout that counts.
 
 Post-route repair: the setup flavour pass swapped 66 and then 2 cells, and 22
 pins of one net were left over the slew limit (close-2: 44 on two nets).
-``check-final``, ``check-scan-shift`` (all eight chains) passed.
+``check-final`` (79 of 79), ``check-scan-shift`` (all eight chains) and
+``check-x-reset`` passed; ``check-clocks`` failed as on close-1's tree.
 
 The rest of the run, its other own checks and its sign-off, had not ended
 when this record was written.
