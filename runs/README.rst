@@ -124,8 +124,8 @@ close-3   11e5d0c, fix-3 route  post-route repair [24]_      --        --       
    router markers after 21 rounds
 .. [22] close-1's detailed route in a fresh clone, ``make signoff-base``
    from the route fix stage on, brought forward over four commits (see its
-   record); slack after the post-route repair, timed again in a fresh
-   session at SS; router markers after the route fix
+   record); slack from the sign-off run (setup and hold met); router
+   markers after the route fix
 .. [23] the route fix stage alone on close-2's fixed route, in a scratch
    folder; router markers after its route
 .. [24] fix-3's route in a fresh clone, ``make signoff-base`` from the
@@ -230,7 +230,8 @@ close-1   30 ps more hold margin on the inputs at global route: hold
           -0.009 ps on one endpoint and one slew net at FF left
 close-2   the route fix stage: one sizing step left the two long lane
           nets over the slew limit, and rerouting the marked net alone
-          left its marker; the mended setup pass reached +2.0 ps
+          left its marker; with the mended setup pass, setup and hold
+          pass at sign-off
 fix-3     rerouting the nets around the marker too took the route to
           no marker
 close-3   fix-3's route repaired: 22 slew pins of one net left; its

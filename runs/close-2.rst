@@ -93,7 +93,29 @@ nets (76 of them around the marker). Its route's rounds left 181, 4 and
 then **no marker**, and the antenna check found none. That route is run
 close-3's.
 
-Sign-off
---------
+Own checks and sign-off
+-----------------------
 
-To be completed from the sign-off run of 11e5d0c's database.
+``check-final`` (79 of 79), ``check-scan-shift`` (all eight chains) and
+``check-x-reset`` passed; ``check-clocks`` failed as on close-1's tree.
+
+``signoff run signoff/malabo_ftr.toml --record``: **SIGNOFF FAIL**, 24
+passed; failed: lvs, slack; open: routing, electrical.
+
+.. code-block:: text
+
+   slack       pending/* fail: nothing fails under the pending row malabo_ftr:slack: remove the row
+               setup/func/SS  pass: 0.002005 ns;  setup/func/TT 0.16663;  setup/func/FF 0.23684
+               hold/func/SS   pass: 0.013628 ns;  hold/func/TT  0.009952; hold/func/FF  0.002448
+               shift mode: setup and hold pass at SS, TT and FF
+   lvs         shorts fail: 1 shorts: VSS to g_lane[0].u_lane/_19912_;  opens pass: 0 of 74809 nets open
+   routing     rules/Short/M3 and shorts fail: VSS and g_lane[0].u_lane/_19912_ at 122.985 63.180 um
+   electrical  slew/func/SS fail: 22 pins over, worst g_lane[1].u_lane/_29384_/C 0.3261 ns
+               slew/func/FF fail: 36 pins over, worst g_lane[0].u_lane/place7825/A 0.331 ns
+   drc         pass (258 rules);  clocks 16 of 16;  ir VDD 1.84%, VSS 1.96%;  power 102.2 mW at TT
+
+So **setup and hold pass at every corner and in both modes**: slack fails
+only because its pending row no longer has a miss under it. The router's
+last marker is the one LVS short. The resized cells, the scan flop's new
+clock pin among them, left no open. Slew stays over the limit on the two long
+lane nets. ``runs/signoff.csv`` holds this run's recorded figures.

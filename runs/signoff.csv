@@ -3,7 +3,7 @@ malabo_ftr,bench_lanes,2
 malabo_ftr,bench_latency_cycles,7998
 malabo_ftr,bench_workload_end_ns,214470
 malabo_ftr,bench_workload_start_ns,154295
-malabo_ftr,cell_area_um2,9217.16
+malabo_ftr,cell_area_um2,9217.26
 malabo_ftr,core_area_um2,37630.4
 malabo_ftr,die_area_um2,39348.5
 malabo_ftr,die_aspect,1.38622
@@ -13,11 +13,11 @@ malabo_ftr,hold_slack_ns,0.002448
 malabo_ftr,latency_at_four_lanes,3999
 malabo_ftr,max_delays_ns,1
 malabo_ftr,period_ns,1
-malabo_ftr,power_mw,102.241
-malabo_ftr,setup_slack_ns,-9e-06
+malabo_ftr,power_mw,102.238
+malabo_ftr,setup_slack_ns,0.002005
 malabo_ftr,synth_cells,72101
 malabo_ftr,timed_endpoints,29850
-malabo_ftr,wire_length_um,829012
+malabo_ftr,wire_length_um,829019
 malabo_ftr_eco,bench_lanes,2
 malabo_ftr_eco,bench_latency_cycles,7998
 malabo_ftr_eco,bench_workload_end_ns,214470
