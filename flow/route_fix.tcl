@@ -114,8 +114,25 @@ if {$mode eq "probe"} {
 # Route: the nets without wires, on the edit's guides
 if {$mode eq "route"} {
     open_stage $edit_odb
+    # The global route's own guides first, then the edit's, which replace
+    # them for the nets that the edit's incremental global route routed. A
+    # net whose wires were dropped but whose pins did not change is not
+    # routed globally again, and had no guide at all from the edit alone:
+    # 76 of run fix-3's 81 nets were left without wires, and the router
+    # reported no marker.
+    read_guides $build_dir/11_global_route.guide
     read_guides $edit_guide
     set block [ord::get_db_block]
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided]} {
+        error "[llength $unguided] nets without wires have no guide: [lrange $unguided 0 9]"
+    }
     # Keep guides only on the nets without wires
     # With a guide on every net the router takes the whole design as new and
     # lays it over the routed wires (run rel-3).
@@ -142,6 +159,17 @@ if {$mode eq "route"} {
     }
     puts "Antenna repair took $antenna_rounds rounds"
     check_antennas -report_file $report_dir/antenna.rpt
+    # Every signal net with two pins or more must have wires again
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "the route fix left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+    }
     save_stage 12_route.odb
     exit
 }
