@@ -74,8 +74,8 @@ fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0     
 ci-12     3a58b98, clean        scan [5]_                    --        --          --         --        --     --
 close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009      +2.4       0         1      9,217.2
 close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0         +2.4       --        1      9,217.3
-fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        0      --
-close-3   11e5d0c, fix-3 route  post-route repair [24]_      --        --          --         --        0      --
+fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        --     --
+close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -127,9 +127,11 @@ close-3   11e5d0c, fix-3 route  post-route repair [24]_      --        --       
    record); slack from the sign-off run (setup and hold met); router
    markers after the route fix
 .. [23] the route fix stage alone on close-2's fixed route, in a scratch
-   folder; router markers after its route
+   folder; its router reported no marker, but 76 nets were left without
+   wires
 .. [24] fix-3's route in a fresh clone, ``make signoff-base`` from the
-   post-route repair on; its sign-off had not ended when the row was written
+   post-route repair on; stopped in its sign-off once fix-3's open nets
+   were found
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -232,8 +234,7 @@ close-2   the route fix stage: one sizing step left the two long lane
           nets over the slew limit, and rerouting the marked net alone
           left its marker; with the mended setup pass, setup and hold
           pass at sign-off
-fix-3     rerouting the nets around the marker too took the route to
-          no marker
-close-3   fix-3's route repaired: 22 slew pins of one net left; its
-          sign-off had not ended when this was written
+fix-3     rerouting the nets around the marker too: the router got
+          guides for 5 of 81 nets and left 76 without wires
+close-3   fix-3's route repaired; stopped in sign-off on the open nets
 ========  ==========================================================

@@ -90,8 +90,15 @@ The route fix of commit 11e5d0c, which also reroutes the signal nets of the
 cells within 1 um of a marker, ran in a scratch folder on close-2's fixed
 route: it sized the two drivers one more step and dropped the wires of 81
 nets (76 of them around the marker). Its route's rounds left 181, 4 and
-then **no marker**, and the antenna check found none. That route is run
-close-3's.
+then no marker, but the route session had guides for only 5 of the 81 nets
+("Routing 5 nets without wires"): the 76 neighbours, whose pins had not
+changed, were not routed globally again by the edit and had no guide, so
+the router left them **without wires** and reported no marker for them.
+A count of the signal nets without wires on the database found the 76. So
+fix-3 did not clear the marker; it opened 76 nets. Commit 8afcc00 reads the
+global route's own guides ahead of the edit's, stops on a net without wires
+and without a guide, and stops after the route on any net left without
+wires (run fix-4).
 
 Own checks and sign-off
 -----------------------
