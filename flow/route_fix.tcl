@@ -114,14 +114,51 @@ if {$mode eq "probe"} {
 # Route: the nets without wires, on the edit's guides
 if {$mode eq "route"} {
     open_stage $edit_odb
-    # The global route's own guides first, then the edit's, which replace
-    # them for the nets that the edit's incremental global route routed. A
-    # net whose wires were dropped but whose pins did not change is not
-    # routed globally again, and had no guide at all from the edit alone:
-    # 76 of run fix-3's 81 nets were left without wires, and the router
-    # reported no marker.
-    read_guides $build_dir/11_global_route.guide
-    read_guides $edit_guide
+    # The global route's own guides, with the edit's in place of them for
+    # the nets that the edit's incremental global route routed. A net whose
+    # wires were dropped but whose pins did not change is not routed
+    # globally again, and had no guide at all from the edit alone: 76 of
+    # run fix-3's 81 nets were left without wires, and the router reported
+    # no marker. A second read_guides replaces the first (run fix-4), so the
+    # two files are merged by net into one.
+    proc guide_blocks {file} {
+        set handle [open $file]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        set blocks [dict create]
+        set name ""
+        set body {}
+        foreach line $lines {
+            if {$name eq ""} {
+                if {[string trim $line] ne ""} {
+                    set name [string trim $line]
+                    set body {}
+                }
+            } elseif {[string trim $line] eq ")"} {
+                dict set blocks $name [join $body "\n"]
+                set name ""
+            } elseif {[string trim $line] ne "("} {
+                lappend body $line
+            }
+        }
+        if {$name ne ""} {
+            error "$file ends inside the guide of $name"
+        }
+        return $blocks
+    }
+    set guides [guide_blocks $build_dir/11_global_route.guide]
+    set edited [guide_blocks $edit_guide]
+    dict for {name body} $edited {
+        dict set guides $name $body
+    }
+    set merged $build_dir/12_route_fix_merged.guide
+    set handle [open $merged w]
+    dict for {name body} $guides {
+        puts $handle "$name\n(\n$body\n)"
+    }
+    close $handle
+    puts "Guides: [dict size $guides] nets, [dict size $edited] of them from the edit"
+    read_guides $merged
     set block [ord::get_db_block]
     set unguided {}
     foreach net [$block getNets] {
