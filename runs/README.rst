@@ -76,6 +76,7 @@ close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009   
 close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0         +2.4       --        1      9,217.3
 fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        --     --
 close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --          --         --        --     --
+fix-4     38ef7fb, scratch      route fix [23]_              --        --          --         --        23     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -127,8 +128,8 @@ close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --       
    record); slack from the sign-off run (setup and hold met); router
    markers after the route fix
 .. [23] the route fix stage alone on close-2's fixed route, in a scratch
-   folder; its router reported no marker, but 76 nets were left without
-   wires
+   folder; router markers after its route (fix-3 reported none, but left 76
+   nets without wires)
 .. [24] fix-3's route in a fresh clone, ``make signoff-base`` from the
    post-route repair on; stopped in its sign-off once fix-3's open nets
    were found
@@ -237,4 +238,6 @@ close-2   the route fix stage: one sizing step left the two long lane
 fix-3     rerouting the nets around the marker too: the router got
           guides for 5 of 81 nets and left 76 without wires
 close-3   fix-3's route repaired; stopped in sign-off on the open nets
+fix-4     the neighbours' nets routed with merged guides: 23 markers
+          after 21 rounds, against 1 for the marked net alone
 ========  ==========================================================

@@ -126,3 +126,23 @@ only because its pending row no longer has a miss under it. The router's
 last marker is the one LVS short. The resized cells, the scan flop's new
 clock pin among them, left no open. Slew stays over the limit on the two long
 lane nets. ``runs/signoff.csv`` holds this run's recorded figures.
+
+Marker neighbourhood again (run fix-4)
+--------------------------------------
+
+The same second pass with commits 8afcc00 and 38ef7fb, on a copy of
+close-2's fixed route. Its first attempt stopped before routing on the new
+check: ``76 nets without wires have no guide``, since a second
+``read_guides`` replaced the first. With the two guide files merged by net
+(73,257 nets, 12 of them from the edit) the route session routed all 81
+nets. The router's markers after each round were 1,852, 380, 279, 207, 186,
+159, 155, 125, 110, 105, 100, 95, 64, 56, 56, 56, 29, 29, 29, 28 and 23
+(rounds 0 to 20): **23 markers** left, against the single marker that
+close-2's first pass left. The stage's check after the route found no net
+without wires. The post-route repair and sign-off were not run on it.
+Ripping up the 76 neighbours in the densest lane 0 area gives the router
+more to place there than it can settle, so the neighbourhood reroute is no
+cure for this marker. The square around it (x 120 to 140 um, y 60 to 80 um)
+held rel-4's last 35 markers and the most cell pins of any 10 um window
+(rel-5's record), so its pin density is a placement matter.
+
