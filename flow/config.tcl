@@ -209,6 +209,9 @@ set route_rounds 20
 set antenna_route_rounds 2
 set eco_route_rounds 20
 # The route fix stage routes again the signal nets of the cells within this
-# distance (um) of each marker that the router left
-set route_fix_window 1.0
+# distance (um) of each marker that the router left; 0 routes the marked
+# nets alone. At 1 um, 76 neighbours of close-2's last marker in lane 0's
+# densest square were routed again and 23 markers were left after 21 rounds
+# (run fix-4); the marked net alone left 1 (run close-2).
+set route_fix_window 0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -356,6 +356,9 @@ if {$markers && ![dict size $touched]} {
 # the same M3 clash with VSS, 50 nm away. Its neighbours' nets are routed
 # again with it, so that the router can move them too.
 set neighbours 0
+if {$route_fix_window <= 0} {
+    set marker_boxes {}
+}
 foreach box $marker_boxes {
     lassign $box x0 y0 x1 y1
     set margin $route_fix_window
