@@ -208,10 +208,27 @@ set route_layers {M2 M7}
 set route_rounds 20
 set antenna_route_rounds 2
 set eco_route_rounds 20
-# The route fix stage routes again the signal nets of the cells within this
-# distance (um) of each marker that the router left; 0 routes the marked
-# nets alone. At 1 um, 76 neighbours of close-2's last marker in lane 0's
-# densest square were routed again and 23 markers were left after 21 rounds
-# (run fix-4); the marked net alone left 1 (run close-2).
-set route_fix_window 0
+# The route fix stage routes again, in grown guides, the signal nets whose
+# wires pass within this distance (um) of each marker that the router left
+# (at 0.3 um, 49 nets beside close-2's last marker, two of them clock nets);
+# 0 routes the marked nets alone. The nets of the cells within 1 um of
+# close-2's last marker in lane 0's densest square brought in long nets and
+# left 23 markers after 21 rounds (run fix-4); the marked net alone left 1
+# (runs close-2 and fix-5).
+set route_fix_window 0.2
+# The route fix stage's slew probe reads the extracted route at each of the
+# sign-off corners and lists every net with a pin within this share
+# (percent) of its slew limit: run close-2's sign-off found a lane 0 net
+# at 331 ps at FF that was under the limit at SS, where the probe looked.
+set route_fix_corners {SS TT FF}
+set route_fix_slew_margin 3
+# A listed net with more loads than this, or whose driver has no larger
+# size, is split into groups of at most this many loads, each behind a
+# buffer of this size in the driver's flavour (close-2: BUFx24 drivers at
+# SL with 101 and 88 loads)
+set route_fix_split_loads 24
+set route_fix_split_buffer BUFx12f
+# The guides of the nets that the router's markers name grow by this much
+# (um, two global route cells) on every side for the route fix's route
+set route_fix_guide_grow 1.14
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -11,6 +11,18 @@ set block [ord::get_db_block]
 # With a guide on every net the router took the whole design as new and laid
 # it over the base's wires (1,610,080 markers 30% into its first round, run
 # rel-3). A net that keeps its wires keeps them as they are.
+# Every net without wires needs a guide, or the router leaves it open
+# without a marker (run fix-3 of the base's route fix: 76 nets)
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "[llength $unguided] nets without wires have no guide: [lrange $unguided 0 9]"
+}
 set guided 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -94,5 +106,21 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "Antenna check after the ECO route: $violations violating nets"
+
+# Every signal net with two pins or more must have wires again
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "the ECO route left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+set handle [open $report_dir/eco_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "After the ECO route: $markers markers"
 
 save_stage 12_route.odb

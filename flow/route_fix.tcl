@@ -8,11 +8,15 @@
 # an SL driver, after rel-5's 56 pins). This stage edits the route as the
 # ECO does, in three sessions:
 #   probe  extract the detailed route stage's route (12_route_raw.odb) and
-#          list the nets over the slew limit at SS
-#   edit   size up each such driver one step, legalize it with every other
-#          cell locked, drop the wires of its nets and of the signal nets
+#          list the nets near or over the slew limit at each sign-off
+#          corner, one session a corner
+#   edit   split the loads of each such net behind new buffers where it has
+#          many loads or its driver no larger size, else size the driver up
+#          one step; legalize the new and resized cells with every other
+#          cell locked, drop the wires of their nets and of the signal nets
 #          that the markers name, route those nets globally again
-#   route  route the nets without wires, every other net keeping its wires
+#   route  route the nets without wires, every other net keeping its
+#          wires, the marked nets in grown guides
 # A route without markers and without slew misses is copied as it is. The
 # stage writes 12_route.odb.
 
@@ -71,19 +75,36 @@ proc find_inst {block name} {
     return NULL
 }
 
-# Probe: the drivers of the nets over the slew limit on the extracted route
-# Extraction rewrites the wires in the database that it reads (run rel-4), so
-# this session saves nothing.
+# Probe: the drivers of the nets near or over the slew limit on the
+# extracted route, at one corner a session
+# The first corner's session extracts the route and writes its SPEF, which
+# the other corners read. Extraction rewrites the wires in the database that
+# it reads (run rel-4), so these sessions save nothing. A net is listed when
+# one of its pins comes within route_fix_slew_margin of its limit: sign-off
+# extracts with its own via resistances, and run close-2's sign-off read a
+# lane 0 net 331 ps at FF that the flow's SS probe had not listed.
 if {$mode eq "probe"} {
-    read_libraries SS
+    set corner $::env(ROUTE_FIX_CORNER)
+    read_libraries $corner
     read_db $build_dir/12_route_raw.odb
     source $platform_dir/setRC.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/12_route_fix_probe.spef
+    if {![file exists $build_dir/12_route_fix_probe.spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $build_dir/12_route_fix_probe.spef
+    }
     read_spef $build_dir/12_route_fix_probe.spef
     set ::clock_tree_built 1
     read_constraints constraints/malabo_ftr_func.sdc
+    # The limit that binds, read from the check itself, then tightened by
+    # the margin for this session's report
+    with_output_to_variable text { report_check_types -max_slew }
+    if {![regexp -line {^\S+\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)} $text -> limit worst slack]} {
+        error "no slew check line in:\n$text"
+    }
+    set probe_limit [expr {$limit * (1.0 - $route_fix_slew_margin / 100.0)}]
+    puts "Slew at $corner: worst $worst against $limit; listing pins over $probe_limit"
+    set_max_transition $probe_limit [current_design]
     with_output_to_variable text { report_check_types -max_slew -violators -max_count 100000 }
     set drivers {}
     set pins 0
@@ -102,12 +123,12 @@ if {$mode eq "probe"} {
             dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
         }
     }
-    set handle [open $probe_file w]
+    set handle [open $probe_file.$corner w]
     dict for {cell net} $drivers {
         puts $handle [list $cell $net]
     }
     close $handle
-    puts "Probe: $pins pins over the slew limit at SS, on the nets of [dict size $drivers] drivers"
+    puts "Probe: $pins pins over $probe_limit at $corner, on the nets of [dict size $drivers] drivers"
     exit
 }
 
@@ -151,6 +172,33 @@ if {$mode eq "route"} {
     dict for {name body} $edited {
         dict set guides $name $body
     }
+    # The marked nets' guides grow by route_fix_guide_grow on every side,
+    # so that the router may take them round the crowded spot: the marked
+    # net alone, rerouted in its old guide, left run close-2's M3 short to
+    # VSS where the net crosses a rail under the M9 VSS strap's via stacks.
+    set handle [open $report_dir/route_fix_marker_nets.txt]
+    set grown_nets [split [string trim [read $handle]] "\n"]
+    close $handle
+    set grow [dbu $route_fix_guide_grow]
+    set die [[ord::get_db_block] getDieArea]
+    foreach name $grown_nets {
+        if {$name eq ""} {
+            continue
+        }
+        if {![dict exists $guides $name]} {
+            error "marked net $name has no guide"
+        }
+        set boxes {}
+        foreach line [split [dict get $guides $name] "\n"] {
+            if {[scan $line "%d %d %d %d %s" x0 y0 x1 y1 layer] != 5} {
+                error "guide line of $name not read: $line"
+            }
+            lappend boxes "[expr {max($x0 - $grow, [$die xMin])}] [expr {max($y0 - $grow, [$die yMin])}]\
+ [expr {min($x1 + $grow, [$die xMax])}] [expr {min($y1 + $grow, [$die yMax])}] $layer"
+        }
+        dict set guides $name [join $boxes "\n"]
+        puts "Grew the guide of marked net $name by $route_fix_guide_grow um"
+    }
     set merged $build_dir/12_route_fix_merged.guide
     set handle [open $merged w]
     dict for {name body} $guides {
@@ -183,15 +231,15 @@ if {$mode eq "route"} {
     }
     puts "Routing $guided nets without wires; every other net keeps its wires"
     set_routing_layers -signal [join $route_layers -]
-    detailed_route -droute_end_iter $route_rounds -output_drc $report_dir/route_drc.rpt -verbose 1
-    lassign [marker_report $report_dir/route_drc.rpt] markers names
+    detailed_route -droute_end_iter $route_rounds -output_drc $report_dir/route_fix_drc.rpt -verbose 1
+    lassign [marker_report $report_dir/route_fix_drc.rpt] markers names
     puts "After the route fix: $markers markers"
     # The rerouted nets may need diodes, as after the detailed route
     set antenna_rounds 0
     while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
         repair_antennas
-        detailed_route -droute_end_iter $antenna_route_rounds -output_drc $report_dir/route_drc.rpt -verbose 1
-        lassign [marker_report $report_dir/route_drc.rpt] markers names
+        detailed_route -droute_end_iter $antenna_route_rounds -output_drc $report_dir/route_fix_drc.rpt -verbose 1
+        lassign [marker_report $report_dir/route_fix_drc.rpt] markers names
         incr antenna_rounds
     }
     puts "Antenna repair took $antenna_rounds rounds"
@@ -212,20 +260,27 @@ if {$mode eq "route"} {
 }
 
 # Main: probe, edit, route
-exec env ROUTE_FIX_MODE=probe openroad -no_init -no_splash -threads $threads -exit flow/route_fix.tcl \
-    -log $build_dir/logs/12_route_fix_probe.log >@ stdout 2>@ stderr
+file delete -force $build_dir/12_route_fix_probe.spef
 set slew_drivers {}
-set handle [open $probe_file]
-foreach line [split [string trim [read $handle]] "\n"] {
-    if {$line ne ""} {
-        lappend slew_drivers $line
+foreach corner $route_fix_corners {
+    exec env ROUTE_FIX_MODE=probe ROUTE_FIX_CORNER=$corner openroad -no_init -no_splash -threads $threads -exit \
+        flow/route_fix.tcl -log $build_dir/logs/12_route_fix_probe_$corner.log >@ stdout 2>@ stderr
+    set handle [open $probe_file.$corner]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line ne "" && [lsearch -exact $slew_drivers $line] < 0} {
+            lappend slew_drivers $line
+        }
     }
+    close $handle
+}
+set handle [open $probe_file w]
+foreach line $slew_drivers {
+    puts $handle $line
 }
 close $handle
 lassign [marker_report $report_dir/route_drc.rpt] markers marker_nets marker_boxes
 puts "The detailed route left $markers markers, on nets: $marker_nets"
-puts "Nets over the slew limit at SS: [llength $slew_drivers]"
-file copy -force $report_dir/route_drc.rpt $report_dir/route_drc_before_fix.rpt
+puts "Nets within $route_fix_slew_margin% of the slew limit at $route_fix_corners: [llength $slew_drivers]"
 if {$markers == 0 && ![llength $slew_drivers]} {
     puts "No marker and no slew miss; the route stays as it is"
     file copy -force $build_dir/12_route_raw.odb $build_dir/12_route.odb
@@ -281,7 +336,100 @@ proc next_size {master_name} {
     return $best
 }
 
-# Size up the drivers of the slew misses
+# Split a net's loads into groups of at most route_fix_split_loads, each
+# behind a buffer of its own at the group's centre
+# The groups come from halving the loads along the wider side of their
+# spread until each is small enough. Run close-2's sign-off found two lane
+# nets over the slew limit whose drivers, BUFx24 at SL, had no larger size:
+# g_lane[0].u_lane/net7826 with 101 loads and g_lane[1].u_lane/net8872 with
+# 88.
+proc halve_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set key [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $key [lsort -index 3 $loads]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                [halve_loads [lrange $sorted $half end] $limit]]
+}
+set split_count 0
+proc split_net {net driver_inst} {
+    global route_fix_split_loads route_fix_split_buffer split_count
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $driver_inst} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            error "no location for load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend loads [list $iterm $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set flavour [lindex [drive_of [[$driver_inst getMaster] getName]] 2]
+    if {$flavour eq ""} {
+        set flavour SL
+    }
+    set master [[ord::get_db] findMaster ${route_fix_split_buffer}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        error "no buffer ${route_fix_split_buffer}_ASAP7_75t_$flavour"
+    }
+    set groups [halve_loads $loads $route_fix_split_loads]
+    set new_insts {}
+    set new_nets {}
+    foreach group $groups {
+        incr split_count
+        set inst_name route_fix_split_$split_count
+        set net_name route_fix_split_net_$split_count
+        if {[$block findInst $inst_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+            error "$inst_name or $net_name is already in the database"
+        }
+        set buffer [odb::dbInst_create $block $master $inst_name]
+        set out_net [odb::dbNet_create $block $net_name]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $out_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set cx [expr {$sum_x / [llength $group]}]
+        set cy [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$buffer getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                $iterm connect $net
+            } else {
+                $iterm connect $out_net
+            }
+        }
+        lappend new_insts $buffer
+        lappend new_nets $net_name
+    }
+    puts "Split [$net getName]: [llength $loads] loads in [llength $groups] groups of [join [lmap g $groups {llength $g}] /], behind [$master getName]"
+    return [list $new_insts $new_nets]
+}
+
+# Size up the drivers of the slew misses, or split their loads
+# A net with more loads than route_fix_split_loads, or whose driver has no
+# larger size, is split; any other driver is sized up one step.
 set touched [dict create]
 set resized {}
 foreach entry $slew_drivers {
@@ -291,14 +439,27 @@ foreach entry $slew_drivers {
         error "slew driver $cell_name is not in the database"
     }
     set net [find_net $block $net_name]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL"} {
+        error "slew net $net_name is not in the database"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
         puts "$net_name is a clock net, which this stage leaves to the tree; its slew miss stays"
         continue
     }
     set old [[$inst getMaster] getName]
     set new [next_size $old]
+    set load_count [expr {[llength [$net getITerms]] - 1}]
+    if {$load_count > $route_fix_split_loads || ($new eq "" && $load_count >= 2)} {
+        lassign [split_net $net $inst] new_insts new_nets
+        lappend resized {*}$new_insts
+        dict set touched [$net getName] 1
+        foreach name $new_nets {
+            dict set touched $name 1
+        }
+        continue
+    }
     if {$new eq ""} {
-        puts "No larger size of $old for $cell_name; its slew miss stays"
+        puts "No larger size of $old for $cell_name and one load; its slew miss stays"
         continue
     }
     if {![$inst swapMaster [$db findMaster $new]]} {
@@ -332,6 +493,11 @@ if {[llength $resized]} {
     }
     check_placement -verbose
     connect_supplies
+    for {set i 1} {$i <= $split_count} {incr i} {
+        set buffer [$block findInst route_fix_split_$i]
+        lassign [$buffer getLocation] x y
+        puts "route_fix_split_$i at ([um $x], [um $y]) um"
+    }
 }
 
 # The signal nets that the markers name
@@ -346,41 +512,137 @@ foreach name $marker_nets {
         dict set touched [$net getName] 1
     }
 }
+set handle [open $report_dir/route_fix_marker_nets.txt w]
+foreach name $marker_nets {
+    set net [find_net $block $name]
+    if {[$net getSigType] eq "SIGNAL"} {
+        puts $handle [$net getName]
+    }
+}
+close $handle
 if {$markers && ![dict size $touched]} {
     error "the $markers markers name supply nets only: $marker_nets"
 }
 
-# The signal nets of the cells around each marker
-# A marker that the router's rounds did not clear sits where the routes are
-# crowded: run close-2's route fix rerouted the marked net alone and left
-# the same M3 clash with VSS, 50 nm away. Its neighbours' nets are routed
-# again with it, so that the router can move them too.
-set neighbours 0
-if {$route_fix_window <= 0} {
-    set marker_boxes {}
-}
-foreach box $marker_boxes {
-    lassign $box x0 y0 x1 y1
-    set margin $route_fix_window
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+# The signal nets whose wires cross some boxes
+# A box is {x0 y0 x1 y1} in database units; a net is named when a segment
+# of its wire on one of the layers touches a box. Only nets whose pins'
+# bounding box comes within 2 um of a box are decoded.
+proc nets_with_wires_in {boxes layers} {
+    set block [ord::get_db_block]
+    set reach [dbu 2.0]
+    set found [dict create]
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
             continue
         }
-        set bbox [$inst getBBox]
-        if {[um [$bbox xMax]] < $x0 - $margin || [um [$bbox xMin]] > $x1 + $margin ||
-            [um [$bbox yMax]] < $y0 - $margin || [um [$bbox yMin]] > $y1 + $margin} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] 1
-                incr neighbours
+        set term [$net getTermBBox]
+        set near {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$term xMax] + $reach >= $x0 && [$term xMin] - $reach <= $x1 &&
+                [$term yMax] + $reach >= $y0 && [$term yMin] - $reach <= $y1} {
+                lappend near $box
             }
+        }
+        if {![llength $near]} {
+            continue
+        }
+        $decoder begin [$net getWire]
+        set layer ""
+        set last ""
+        set hit 0
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+                $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+                continue
+            }
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$layer in $layers} {
+                set from [expr {$last eq "" ? $point : $last}]
+                set sx0 [expr {min([lindex $from 0], [lindex $point 0])}]
+                set sx1 [expr {max([lindex $from 0], [lindex $point 0])}]
+                set sy0 [expr {min([lindex $from 1], [lindex $point 1])}]
+                set sy1 [expr {max([lindex $from 1], [lindex $point 1])}]
+                foreach box $near {
+                    lassign $box x0 y0 x1 y1
+                    if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+            set last $point
+        }
+        if {$hit} {
+            dict set found [$net getName] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# The nets whose wires cross the new and resized cells
+# A net that keeps its wires keeps no guide in the route session, so the
+# router cannot move it: run fix-5 left five M2 shorts where kept wires
+# crossed the pins of new split buffers. Such nets are routed again.
+set cell_boxes {}
+set halo [dbu 0.05]
+foreach inst $resized {
+    set bbox [$inst getBBox]
+    lappend cell_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+                            [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
+}
+set crossing 0
+if {[llength $cell_boxes]} {
+    foreach name [nets_with_wires_in $cell_boxes {M1 M2 M3}] {
+        if {![dict exists $touched $name]} {
+            dict set touched $name 1
+            incr crossing
         }
     }
 }
-puts "Routing again $neighbours signal nets of the cells within $route_fix_window um of a marker"
+puts "Routing again $crossing nets whose wires cross the new or resized cells"
+
+# The signal nets whose wires pass within route_fix_window of a marker
+# A marker that the router's rounds did not clear sits where the routes are
+# crowded, and the kept wires around it cannot move: run close-2's route
+# fix rerouted the marked net alone and left the same M3 clash with VSS,
+# 50 nm away, and so did fix-5 with its guide grown. The nets of the cells
+# within 1 um of it brought in long nets from far away and left 23 markers
+# (run fix-4). The nets whose wires pass beside the marker are routed again
+# with it, in grown guides; the clock tree's nets keep their wires.
+set neighbours {}
+if {$route_fix_window > 0 && [llength $marker_boxes]} {
+    set boxes {}
+    set margin [dbu $route_fix_window]
+    foreach box $marker_boxes {
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [expr {[dbu $x0] - $margin}] [expr {[dbu $y0] - $margin}] \
+                           [expr {[dbu $x1] + $margin}] [expr {[dbu $y1] + $margin}]]
+    }
+    foreach name [nets_with_wires_in $boxes {M1 M2 M3 M4 M5 M6 M7}] {
+        if {![dict exists $touched $name] && [[$block findNet $name] getSigType] ne "CLOCK"} {
+            dict set touched $name 1
+            lappend neighbours $name
+        }
+    }
+}
+set handle [open $report_dir/route_fix_marker_nets.txt a]
+foreach name $neighbours {
+    puts $handle $name
+}
+close $handle
+puts "Routing again [llength $neighbours] signal nets whose wires pass within $route_fix_window um of a marker"
 
 # Drop the touched nets' wires and route them globally again
 dict for {name unused} $touched {
