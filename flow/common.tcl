@@ -260,3 +260,70 @@ proc untime_scan_ports {} {
     unset_output_delay -min [get_ports {scan_out[*]}]
     set_case_analysis 0 [get_ports {scan_in[*]}]
 }
+
+# The signal nets whose wires cross some boxes
+# A box is {x0 y0 x1 y1} in database units; a net is named when a segment
+# of its wire on one of the layers touches a box. Only nets whose pins'
+# bounding box comes within 2 um of a box are decoded.
+proc nets_with_wires_in {boxes layers} {
+    set block [ord::get_db_block]
+    set reach [dbu 2.0]
+    set found [dict create]
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set term [$net getTermBBox]
+        set near {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$term xMax] + $reach >= $x0 && [$term xMin] - $reach <= $x1 &&
+                [$term yMax] + $reach >= $y0 && [$term yMin] - $reach <= $y1} {
+                lappend near $box
+            }
+        }
+        if {![llength $near]} {
+            continue
+        }
+        $decoder begin [$net getWire]
+        set layer ""
+        set last ""
+        set hit 0
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
+                $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+                continue
+            }
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$layer in $layers} {
+                set from [expr {$last eq "" ? $point : $last}]
+                set sx0 [expr {min([lindex $from 0], [lindex $point 0])}]
+                set sx1 [expr {max([lindex $from 0], [lindex $point 0])}]
+                set sy0 [expr {min([lindex $from 1], [lindex $point 1])}]
+                set sy1 [expr {max([lindex $from 1], [lindex $point 1])}]
+                foreach box $near {
+                    lassign $box x0 y0 x1 y1
+                    if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+            set last $point
+        }
+        if {$hit} {
+            dict set found [$net getName] 1
+        }
+    }
+    return [dict keys $found]
+}

@@ -547,6 +547,7 @@ if {[llength $hold_buffers]} {
 }
 
 # Count the cells added, removed and moved
+set placed_cells {}
 set added 0
 set moved 0
 set kept 0
@@ -557,14 +558,39 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start_places $name]} {
         incr added
+        lappend placed_cells $inst
     } else {
         incr kept
         if {[dict get $start_places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
             incr moved
+            lappend placed_cells $inst
         }
     }
 }
 set removed [expr {$start_cells - $kept}]
+
+# The nets whose kept wires cross a new or moved cell
+# A net that keeps its wires keeps no guide in the ECO route, so the router
+# cannot move it off a new cell's pins: the base's route fix left five M2
+# shorts so (run fix-5), and the ECO's one-round route 5,940 markers (run
+# eco-4). Such nets are routed again.
+set cell_boxes {}
+set halo [dbu 0.05]
+foreach inst $placed_cells {
+    set bbox [$inst getBBox]
+    lappend cell_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+                            [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
+}
+set crossing 0
+if {[llength $cell_boxes]} {
+    foreach name [nets_with_wires_in $cell_boxes {M1 M2 M3}] {
+        if {![dict exists $touched $name]} {
+            dict set touched $name 1
+            incr crossing
+        }
+    }
+}
+puts "Routing again $crossing nets whose wires cross the [llength $placed_cells] new or moved cells"
 
 # Drop the wires of every touched net and route them globally again
 set rerouted 0
