@@ -77,6 +77,8 @@ close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0      
 fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        --     --
 close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --          --         --        --     --
 fix-4     38ef7fb, scratch      route fix [23]_              --        --          --         --        23     --
+ci-13     6c7089a, clean        scan [5]_                    --        --          --         --        --     --
+fix-5     7b9e58d work tree     route fix [25]_              --        --          --         --        6      --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -133,6 +135,9 @@ fix-4     38ef7fb, scratch      route fix [23]_              --        --       
 .. [24] fix-3's route in a fresh clone, ``make signoff-base`` from the
    post-route repair on; stopped in its sign-off once fix-3's open nets
    were found
+.. [25] the route fix stage alone on close-1's detailed route in a scratch
+   clone, before the last two changes of its commit; router markers after
+   its route
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -240,4 +245,9 @@ fix-3     rerouting the nets around the marker too: the router got
 close-3   fix-3's route repaired; stopped in sign-off on the open nets
 fix-4     the neighbours' nets routed with merged guides: 23 markers
           after 21 rounds, against 1 for the marked net alone
+ci-13     the CI's steps pass from a fresh clone with an empty HOME,
+          46 min 14 s at the lowest priority beside run fix-6's route
+fix-5     the slew probe at SS, TT and FF and load splitting: six nets
+          found, five split behind 22 buffers; five M2 shorts at the new
+          buffers against kept wires, and the VSS marker in its old place
 ========  ==========================================================
