@@ -327,3 +327,30 @@ proc nets_with_wires_in {boxes layers} {
     }
     return [dict keys $found]
 }
+
+# The guides of a guide file, by net
+proc guide_blocks {file} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set blocks [dict create]
+    set name ""
+    set body {}
+    foreach line $lines {
+        if {$name eq ""} {
+            if {[string trim $line] ne ""} {
+                set name [string trim $line]
+                set body {}
+            }
+        } elseif {[string trim $line] eq ")"} {
+            dict set blocks $name [join $body "\n"]
+            set name ""
+        } elseif {[string trim $line] ne "("} {
+            lappend body $line
+        }
+    }
+    if {$name ne ""} {
+        error "$file ends inside the guide of $name"
+    }
+    return $blocks
+}

@@ -4,7 +4,34 @@ source flow/common.tcl
 set build_dir $::env(ECO_BUILD)
 set report_dir $build_dir/reports
 open_stage 11_global_route.odb
-read_guides $build_dir/11_global_route.guide
+# The base's guides, with the ECO's in place of them for the nets that the
+# ECO's incremental global route routed. A net whose wires the ECO dropped
+# but whose pins did not change gets no guide from the incremental route
+# (the base's route fix, run fix-3: 76 nets), and a second read_guides
+# replaces the first, so the files are merged by net into one. The base's
+# route fix stage, where it rerouted, left its own merged guides.
+set base_dir [file dirname $::env(ECO_BASE)]
+if {![file exists $base_dir/11_global_route.guide]} {
+    error "the base's global route guides $base_dir/11_global_route.guide are missing"
+}
+set guides [dict create]
+foreach file [list $base_dir/11_global_route.guide $base_dir/12_route_fix.guide \
+                  $base_dir/12_route_fix_merged.guide $build_dir/11_global_route.guide] {
+    if {[file exists $file]} {
+        set blocks [guide_blocks $file]
+        dict for {name body} $blocks {
+            dict set guides $name $body
+        }
+        puts "Guides: [dict size $blocks] nets from $file"
+    }
+}
+set merged $build_dir/12_route_merged.guide
+set handle [open $merged w]
+dict for {name body} $guides {
+    puts $handle "$name\n(\n$body\n)"
+}
+close $handle
+read_guides $merged
 set block [ord::get_db_block]
 
 # Keep guides only on the nets without wires

@@ -142,31 +142,6 @@ if {$mode eq "route"} {
     # run fix-3's 81 nets were left without wires, and the router reported
     # no marker. A second read_guides replaces the first (run fix-4), so the
     # two files are merged by net into one.
-    proc guide_blocks {file} {
-        set handle [open $file]
-        set lines [split [read $handle] "\n"]
-        close $handle
-        set blocks [dict create]
-        set name ""
-        set body {}
-        foreach line $lines {
-            if {$name eq ""} {
-                if {[string trim $line] ne ""} {
-                    set name [string trim $line]
-                    set body {}
-                }
-            } elseif {[string trim $line] eq ")"} {
-                dict set blocks $name [join $body "\n"]
-                set name ""
-            } elseif {[string trim $line] ne "("} {
-                lappend body $line
-            }
-        }
-        if {$name ne ""} {
-            error "$file ends inside the guide of $name"
-        }
-        return $blocks
-    }
     set guides [guide_blocks $build_dir/11_global_route.guide]
     set edited [guide_blocks $edit_guide]
     dict for {name body} $edited {
