@@ -25,14 +25,22 @@ foreach file [list $base_dir/11_global_route.guide $base_dir/12_route_fix.guide 
         puts "Guides: [dict size $blocks] nets from $file"
     }
 }
+# The ECO removes the nets of the gates that it sweeps, and the base's
+# guides of those nets would stop read_guides (GRT-0234)
+set block [ord::get_db_block]
 set merged $build_dir/12_route_merged.guide
 set handle [open $merged w]
+set gone 0
 dict for {name body} $guides {
+    if {[$block findNet $name] eq "NULL"} {
+        incr gone
+        continue
+    }
     puts $handle "$name\n(\n$body\n)"
 }
 close $handle
+puts "Left out the guides of $gone nets that the ECO removed"
 read_guides $merged
-set block [ord::get_db_block]
 
 # Keep guides only on the nets without wires
 # With a guide on every net the router took the whole design as new and laid
