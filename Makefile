@@ -298,21 +298,23 @@ signoff-base: gds
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Both revisions: the base's flow to GDS, then the base's own checks and
-# sign-off run beside the ECO revision's flow on the base's final database,
-# its own checks and its sign-off run, each run whatever the other gave. The
-# patched RTL is synthesized beside the base's flow, since it needs nothing
-# of the base. Run one after the other, the two took more than a working
-# day; beside each other, the base's checks take 8 threads and the ECO's
-# route 12 for about an hour. The base's half writes its own log, shown at
-# the end.
+# Both revisions: the base's flow to GDS, the ECO revision's flow on the
+# base's final database, then each revision's own checks and sign-off run
+# beside the other's, each run whatever the other gave. The patched RTL is
+# synthesized beside the base's flow, since it needs nothing of the base.
+# The ECO's route never runs beside a sign-off run: at about 30 GB it was
+# killed for memory beside the base's sign-off and its gate simulation's
+# compiles on this 47 GB machine (run eco-6, and run eco-5 before it). Two
+# sign-off runs side by side fit. The base's half writes its own log, shown
+# at the end.
 signoff:
 	@failed=""; \
 	mkdir -p $(ECO_BUILD)/logs $(BUILD)/logs; \
 	$(MAKE) --no-print-directory eco-synth > $(ECO_BUILD)/logs/eco_synth_make.log 2>&1 & eco_synth=$$!; \
 	if $(MAKE) --no-print-directory gds; then \
-		$(MAKE) --no-print-directory signoff-base > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
 		wait $$eco_synth || { cat $(ECO_BUILD)/logs/eco_synth_make.log; echo "make signoff: the patched RTL's synthesis failed"; }; \
+		$(MAKE) --no-print-directory eco-gds || echo "make signoff: the ECO revision's flow failed"; \
+		$(MAKE) --no-print-directory signoff-base > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
 		$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 		wait $$base || failed="$$failed base"; \
 		echo "== the base's checks and sign-off run ($(BUILD)/logs/signoff_base.log)"; \
