@@ -79,6 +79,8 @@ close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --       
 fix-4     38ef7fb, scratch      route fix [23]_              --        --          --         --        23     --
 ci-13     6c7089a, clean        scan [5]_                    --        --          --         --        --     --
 fix-5     7b9e58d work tree     route fix [25]_              --        --          --         --        6      --
+fix-6     7b9e58d, scratch      route fix [23]_              --        --          --         --        5      --
+close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0         +2.4       --        5      9,222.9
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -129,15 +131,18 @@ fix-5     7b9e58d work tree     route fix [25]_              --        --       
    from the route fix stage on, brought forward over four commits (see its
    record); slack from the sign-off run (setup and hold met); router
    markers after the route fix
-.. [23] the route fix stage alone on close-2's fixed route, in a scratch
-   folder; router markers after its route (fix-3 reported none, but left 76
-   nets without wires)
+.. [23] the route fix stage alone in a scratch folder, on close-2's fixed
+   route (fix-3, fix-4) or close-1's detailed route (fix-6); router markers
+   after its route (fix-3 reported none, but left 76 nets without wires)
 .. [24] fix-3's route in a fresh clone, ``make signoff-base`` from the
    post-route repair on; stopped in its sign-off once fix-3's open nets
    were found
 .. [25] the route fix stage alone on close-1's detailed route in a scratch
    clone, before the last two changes of its commit; router markers after
    its route
+.. [26] run fix-6's route in its scratch clone, the post-route repair,
+   fill, GDS, own checks and sign-off run stage by stage; slack from the
+   sign-off run (setup and hold met), router markers after the route fix
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -250,4 +255,9 @@ ci-13     the CI's steps pass from a fresh clone with an empty HOME,
 fix-5     the slew probe at SS, TT and FF and load splitting: six nets
           found, five split behind 22 buffers; five M2 shorts at the new
           buffers against kept wires, and the VSS marker in its old place
+fix-6     the wires crossing new cells and beside the marker rerouted
+          too (415 nets, 2 h 4 min): the new buffers routed clean, and
+          the marker became five shorts around it in lane 0
+close-4   fix-6's route signed off: setup, hold, slew and capacitance
+          pass at every corner; the five shorts fail routing and lvs
 ========  ==========================================================
