@@ -81,6 +81,7 @@ ci-13     6c7089a, clean        scan [5]_                    --        --       
 fix-5     7b9e58d work tree     route fix [25]_              --        --          --         --        6      --
 fix-6     7b9e58d, scratch      route fix [23]_              --        --          --         --        5      --
 close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0         +2.4       --        5      9,222.9
+gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7      +10.4      --        --     9,217.2
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -143,6 +144,8 @@ close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0      
 .. [26] run fix-6's route in its scratch clone, the post-route repair,
    fill, GDS, own checks and sign-off run stage by stage; slack from the
    sign-off run (setup and hold met), router markers after the route fix
+.. [27] the global route stage alone on close-1's clock tree database, with
+   a pin density relief that the flow does not keep
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -260,4 +263,8 @@ fix-6     the wires crossing new cells and beside the marker rerouted
           the marker became five shorts around it in lane 0
 close-4   fix-6's route signed off: setup, hold, slew and capacitance
           pass at every corner; the five shorts fail routing and lvs
+gr-7      a site of padding for the cells of the 5 um windows over 400
+          pins before the last legalization: worst window 477 to 473
+          pins, 40 to 33 windows over 400, setup -18.9 ps against +1.9;
+          not kept
 ========  ==========================================================

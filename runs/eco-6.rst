@@ -1,0 +1,38 @@
+Run eco-6: the ECO revision on run close-2's base
+=================================================
+
+The ECO revision's flow on run close-2's final database (close-1's route
+after commit 11e5d0c's route fix, repaired and filled), stage by stage by
+hand in a scratch clone at commits 6c7089a to 4955ac6, at 8 threads for the
+edit and 12 for the route. The patched RTL was synthesized in run fix-5's
+clone at commit 7f659eb's patch.
+
+Cones (``flow/eco_cones.py``): 97 changed endpoints, 3 new registers
+(``u_bank_write_crossbar/zero_write``, ``u_register_block/zero_modes``,
+``u_sequencer/frame_zero_modes``), 140 gates copied, 142 base nets reused.
+
+Edit (``flow/eco.tcl``, commit 6c7089a): 147 cells added, 13 removed
+(swept), none moved, so 147 added and moved against the limit of 300; one
+fanout buffer tree of 4 buffers on the 96 loads of ``eco_net_0``; no hold
+buffer needed; the new flops joined chains 0 and 2 beside flops 0.3 to
+5.9 um away, the chains 947 to 949 flops long. Setup at SS on placement
+estimates -0.5 ps before and -22.8 ps after, hold unchanged (+10.1 ps at
+FF). 390 nets whose wires crossed the 147 new cells were routed again with
+the touched ones, 661 in all.
+
+Route (``flow/eco_route.tcl``):
+
+* first attempt: stopped before routing, on nets without wires and without
+  guide: the ECO's incremental global route gives no guide to a net whose
+  wires it dropped without changing its pins. This is the check of commit
+  7b9e58d failing as it should. Commit 6c5b83d merges the base's guides
+  with the ECO's.
+* second attempt: stopped in read_guides on the guide of a net that the
+  ECO had swept (GRT-0234, ``_0179_``). Commit 4955ac6 leaves those out.
+* third attempt: 701 nets routed, every other net keeping its wires; killed
+  by the kernel for memory 20 minutes in, at 29.9 GB, beside the base's
+  sign-off run of close-4 and its gate simulation's compiles. Commit
+  70d042e makes ``make signoff`` run the ECO's flow before the two sign-off
+  runs.
+* fourth attempt, alone beside a global route trial: 9,401 markers after
+  its first round (24 minutes).
