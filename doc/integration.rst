@@ -10,9 +10,10 @@ clock, feed and test the tile in the chip. The function is given in
 :doc:`specification`, and the ports and registers in :doc:`interface`.
 
 The tile is not signed off yet. Every figure below names the run that made it.
-The latest views come from run ``rel-5``, whose route is clean (routing, DRC
-and LVS pass at sign-off) but whose hold and slew are not (see Open items).
-The views of the ECO revision have not been built from rel-5.
+The latest views of the base come from run ``close-4``, whose setup, hold,
+slew and capacitance pass at sign-off at every corner but whose route
+keeps five router shorts (see Open items). The ECO revision's views come
+from run ``eco-6``, on run close-2's base (see Open items).
 
 Views
 -----
@@ -169,30 +170,31 @@ Clock insertion and skew
 
 You must balance the top's clock tree against the tile's insertion delay.
 The figures below come from the timing-view sessions of ``make views`` on
-run ``rel-5`` (commit 335c11a's view scripts), rising edges, with the clock
+run ``close-4`` (commit 1e39771's view scripts), rising edges, with the clock
 ports undriven and the extracted wires of its final database. The latency
 range is that of the register and SRAM clock pins, and the skew is the
 spread of that range.
 
 ==================================  ============  ============  ============
-figure (run ``rel-5``)              SS            TT            FF
+figure (run ``close-4``)            SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                211.2-345.4   156.4-268.5   125.4-225.6
-``core_clk`` spread                 134.3         112.2         100.3
+``core_clk`` latency                211.5-345.0   156.6-267.8   125.5-224.7
+``core_clk`` spread                 133.5         111.2         99.2
 ``core_clk`` mean register arrival  268.4         202.6         165.8
-``fabric_clk`` latency              58.1-73.7     43.9-56.7     35.8-47.1
-``fabric_clk`` spread               15.6          12.8          11.3
-``fabric_clk`` mean arrival         65.5          49.9          41.1
-setup WNS                           0.0           +166.8        +232.6
-hold WNS                            +3.6          -8.3          -13.5
+``fabric_clk`` latency              57.9-73.7     43.7-56.7     35.6-47.1
+``fabric_clk`` spread               15.8          13.0          11.5
+``fabric_clk`` mean arrival         65.1          49.7          40.8
+setup WNS                           +2.1          +167.0        +237.8
+hold WNS                            +13.6         +9.8          +2.4
 ==================================  ============  ============  ============
 
 All times are in ps. Port budgets count from the mean register arrival, so
 a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
-300 ps to the latest sink), and hold at TT and FF misses, at worst on input
-ports, so balance the top against the views of a
-signed-off run, not against these figures.
+300 ps to the latest sink), and the run is not signed off, so balance the
+top against the views of a signed-off run, not against these figures.
+(Run rel-5's views, the previous ones, read the same tree within 1 ps;
+their hold missed at TT and FF.)
 
 M7 keep-out and power feed
 --------------------------
@@ -292,13 +294,14 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off. Run ``rel-5``'s sign-off passes routing, DRC
-  and LVS and meets setup, but hold misses by 14.5 ps at FF on 245
-  endpoints (the ten worst in sign-off's report start at ``s_slope_tdata``
-  and ``haddr`` inputs), and 56 pins exceed the 320 ps slew limit at SS.
+* The tile is not signed off. Run ``close-4``'s sign-off meets setup, hold,
+  slew and capacitance at every corner and passes DRC, but five router
+  shorts in lane 0 fail routing and LVS (VSS to a signal among them). It is
+  a run brought forward stage by stage, not the clean run that counts.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
-* The ECO revision's views were not rebuilt on rel-5; its last build (run
-  eco-4) is on rel-4's base.
+* The ECO revision's views come from run eco-6, built on run close-2's
+  base (one router short, two long lane nets over the slew limit), not on
+  close-4's.
 * The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.

@@ -34,5 +34,18 @@ Route (``flow/eco_route.tcl``):
   sign-off run of close-4 and its gate simulation's compiles. Commit
   70d042e makes ``make signoff`` run the ECO's flow before the two sign-off
   runs.
-* fourth attempt, alone beside a global route trial: 9,401 markers after
-  its first round (24 minutes).
+* fourth attempt, beside a global route trial only: 701 nets routed in
+  39 min 34 s (peak 30.6 GB), markers after each round 9,401, 606, 324,
+  45, 24, 21, 20, 19, 19, then 3 to the end (run eco-4: 5,940 after its one
+  round). Left: the base's own M3 short to VSS (``g_lane[0].u_lane/
+  _19912_``, close-2's marker), and two M2 shorts in lane 1 at (61.4, 50.1)
+  and (63.8, 49.9) um between nets that the ECO routed again
+  (``net9114``/``net8534`` and ``net8501``/``_08078_``). No antenna
+  violation.
+
+Post-route repair (the base's stage in the revision's folder, flavour swaps
+only): 74 drivers of nets over the slew limit, then 48, with 116 swapped
+faster (worst before: ``eco_cell_11/B`` at 525.7 ps); none slower for hold;
+66 faster for setup (22 paths under 2 ps, then none); 229 swaps in all.
+The ECO's flow has no route fix stage, so nets that a flavour swap cannot
+bring under the slew limit stay over it.
