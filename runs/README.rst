@@ -82,6 +82,8 @@ fix-5     7b9e58d work tree     route fix [25]_              --        --       
 fix-6     7b9e58d, scratch      route fix [23]_              --        --          --         --        5      --
 close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0         +2.4       --        5      9,222.9
 gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7      +10.4      --        --     9,217.2
+eco-6     6c7089a to 4955ac6    ECO sign-off [28]_           +2.1      0.0         +3.1       --        3      9,230.1
+rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0         +2.4       --        5      9,222.9
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -146,6 +148,11 @@ gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7   
    sign-off run (setup and hold met), router markers after the route fix
 .. [27] the global route stage alone on close-1's clock tree database, with
    a pin density relief that the flow does not keep
+.. [28] the ECO revision on close-2's final database, stage by stage in a
+   scratch clone; slack from its sign-off run, router markers after the
+   ECO route
+.. [29] ``signoff run --release`` on close-4's final database; open items
+   count as failures
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -267,4 +274,9 @@ gr-7      a site of padding for the cells of the 5 um windows over 400
           pins before the last legalization: worst window 477 to 473
           pins, 40 to 33 windows over 400, setup -18.9 ps against +1.9;
           not kept
+eco-6     the ECO on close-2's base with the guides merged and the
+          wires over new cells rerouted: 3 markers (eco-4: 5,940); setup
+          and hold met at sign-off; slew, routing and lvs open
+rel-b4    the release bars on close-4: SIGNOFF FAIL, 27 passed, routing
+          and lvs failed (the five shorts)
 ========  ==========================================================

@@ -49,3 +49,34 @@ faster (worst before: ``eco_cell_11/B`` at 525.7 ps); none slower for hold;
 66 faster for setup (22 paths under 2 ps, then none); 229 swaps in all.
 The ECO's flow has no route fix stage, so nets that a flavour swap cannot
 bring under the slew limit stay over it.
+
+Own checks on the revision's final database: ``check-eco-final``,
+``check-eco-scan-shift`` (every chain with the new flops) and
+``check-eco-x-reset`` pass; ``check-eco-clocks`` fails as on the base's
+tree.
+
+Views: every view of ``make views VIEW_DB=build/malabo_ftr_eco`` was
+written by the view scripts' own commands (the Makefile's recipes, run by
+hand because the clone held only the base's final stages). From them:
+setup +2.1 ps at SS, hold +13.9 ps at SS and +3.1 ps at FF, mean
+``core_clk`` register arrival 268.7 ps at SS.
+
+Sign-off (``signoff run signoff/malabo_ftr_eco.toml -j 8``, beside the
+base's release run): **SIGNOFF FAIL, 24 passed**; failed ``drc``, ``slack``
+and ``record``; open ``routing``, ``lvs`` and ``electrical``.
+
+* ``slack`` and ``drc`` failed only on their pending rows (eco-4's), under
+  which nothing failed any more: setup +2.1 ps at SS and hold +3.1 ps at
+  FF, met at every corner in both modes (eco-4: -195.7 ps), and no DRC
+  marker beyond a stock block's (eco-4: 15 rules). Both rows are removed.
+* ``record`` failed because ``runs/signoff.csv`` holds eco-4's recorded
+  setup slack (-148.2 ps); this run was not recorded.
+* ``routing`` and ``lvs``: the route's three shorts, VSS to the base's
+  ``g_lane[0].u_lane/_19912_`` among them.
+* ``electrical``: slew over 320 ps on 64 pins at SS, 16 at TT and 54 at FF,
+  worst 461.8 ps at ``eco_cell_11/B``; at SS 27 of the pins are the ECO's
+  new gates' and 37 lie on close-2's long lane nets, which the base's
+  route fix split only from commit 7b9e58d on.
+* ``frozen`` passes (147 cells added and moved, at most 300; the clock
+  tree with its three allowed changes), and so do ``clocks``, ``equiv``,
+  ``bench``, ``coverage``, ``mutants`` and the rest.
