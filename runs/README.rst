@@ -84,6 +84,7 @@ close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0      
 gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7      +10.4      --        --     9,217.2
 eco-6     6c7089a to 4955ac6    ECO sign-off [28]_           +2.1      0.0         +3.1       --        3      9,230.1
 rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0         +2.4       --        5      9,222.9
+ci-14     add05f0, clean        scan [5]_                    --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -279,4 +280,6 @@ eco-6     the ECO on close-2's base with the guides merged and the
           and hold met at sign-off; slew, routing and lvs open
 rel-b4    the release bars on close-4: SIGNOFF FAIL, 27 passed, routing
           and lvs failed (the five shorts)
+ci-14     the CI's steps pass from a fresh clone with an empty HOME,
+          40 min 46 s on an idle machine
 ========  ==========================================================
