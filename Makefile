@@ -550,7 +550,7 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/1_synth.v $(ECO_BASE) flow/eco_cones.py
 $(ECO_BUILD)/11_global_route.odb: $(ECO_BUILD)/eco_edits.tcl $(ECO_BASE) flow/eco.tcl $(SETTINGS) $(SDC)
 	$(ECO_ENV) $(OPENROAD) flow/eco.tcl -log $(ECO_BUILD)/logs/11_eco.log
 
-$(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/11_global_route.odb flow/eco_route.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/12_route_raw.odb: $(ECO_BUILD)/11_global_route.odb flow/eco_route.tcl $(SETTINGS) $(SDC)
 	$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco_route.tcl -log $(ECO_BUILD)/logs/12_route.log
 
 # Repair, fill and write the revision with the base's own stages, run in a
@@ -562,6 +562,15 @@ define eco_stage_folder
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/design.json $(ECO_STAGE)/
 	ln -s $(abspath $(ECO_BUILD)) $(ECO_STAGE)/build/$(DESIGN)
 endef
+
+# The base's route fix on the revision's route: slew misses of the new and
+# old nets at every sign-off corner, and the router's last markers, with
+# the revision's route report and its merged guides
+$(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/12_route_raw.odb flow/route_fix.tcl $(SETTINGS) $(SDC)
+	$(eco_stage_folder)
+	cd $(ECO_STAGE) && ROUTE_FIX_RAW_DRC=build/$(DESIGN)/reports/eco_route_drc.rpt \
+		ROUTE_FIX_GUIDE=build/$(DESIGN)/12_route_merged.guide \
+		$(OPENROAD_ROUTE) flow/route_fix.tcl -log build/$(DESIGN)/logs/12_route_fix.log
 
 # The base's post-route repair, flavour swaps alone, on the revision's route
 .PHONY: eco-route-repair

@@ -16,7 +16,8 @@ if {![file exists $base_dir/11_global_route.guide]} {
 }
 set guides [dict create]
 foreach file [list $base_dir/11_global_route.guide $base_dir/12_route_fix.guide \
-                  $base_dir/12_route_fix_merged.guide $build_dir/11_global_route.guide] {
+                  $base_dir/12_route_fix_merged.guide $base_dir/12_route_clear.guide \
+                  $base_dir/12_route_clear_merged.guide $build_dir/11_global_route.guide] {
     if {[file exists $file]} {
         set blocks [guide_blocks $file]
         dict for {name body} $blocks {
@@ -158,4 +159,5 @@ set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 puts "After the ECO route: $markers markers"
 
-save_stage 12_route.odb
+# The route fix stage reads this route and writes 12_route.odb
+save_stage 12_route_raw.odb
