@@ -231,13 +231,10 @@ set route_fix_split_buffer BUFx12f
 # The guides of the nets that the router's markers name grow by this much
 # (um, two global route cells) on every side for the route fix's route
 set route_fix_guide_grow 1.14
-# Markers that the route fix's own route leaves are cleared in one more
-# round: the combinational cells within route_clear_window (um) of a marker
-# are padded by route_clear_padding sites on each side and legalized with
-# every other cell locked, and their nets are routed again (run close-4:
-# five shorts among lane 0's densest pins, which four route-level attempts
-# moved but did not clear). 0 rounds leaves the markers as they are.
-set route_clear_rounds 1
-set route_clear_window 1.0
-set route_clear_padding 2
+# Moving the cells beside the route fix's own last markers does not clear
+# them: run clear-1 padded the 89 combinational cells within 1 um of
+# close-4's five shorts by two sites and legalized them (55 moved, by at
+# most 1.1 um), routed their 372 nets again and had 224 markers after 13
+# rounds, against 47 for fix-6's route at the same round, so the flow has
+# no such round.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

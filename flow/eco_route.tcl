@@ -16,8 +16,7 @@ if {![file exists $base_dir/11_global_route.guide]} {
 }
 set guides [dict create]
 foreach file [list $base_dir/11_global_route.guide $base_dir/12_route_fix.guide \
-                  $base_dir/12_route_fix_merged.guide $base_dir/12_route_clear.guide \
-                  $base_dir/12_route_clear_merged.guide $build_dir/11_global_route.guide] {
+                  $base_dir/12_route_fix_merged.guide $build_dir/11_global_route.guide] {
     if {[file exists $file]} {
         set blocks [guide_blocks $file]
         dict for {name body} $blocks {

@@ -22,9 +22,8 @@
 
 source flow/common.tcl
 set mode [expr {[info exists ::env(ROUTE_FIX_MODE)] ? $::env(ROUTE_FIX_MODE) : "main"}]
-# The round: "fix" for the edit of the detailed route, "clear" for the
-# clearance of the markers that the fix's own route left
-set round [expr {[info exists ::env(ROUTE_FIX_ROUND)] ? $::env(ROUTE_FIX_ROUND) : "fix"}]
+# The edit's files carry the round's name
+set round fix
 set probe_file $report_dir/route_fix_slew.txt
 set edit_odb 12_route_${round}_edit.odb
 set edit_guide $build_dir/12_route_${round}.guide
@@ -152,18 +151,10 @@ if {$mode eq "route"} {
     # run fix-3's 81 nets were left without wires, and the router reported
     # no marker. A second read_guides replaces the first (run fix-4), so the
     # two files are merged by net into one.
-    # In the clear round the fix round's edited guides stand over the global
-    # route's, and the clear round's over both.
     set guides [guide_blocks $route_guide]
-    set edit_guides [list $build_dir/12_route_fix.guide]
-    if {$round eq "clear"} {
-        lappend edit_guides $edit_guide
-    }
-    foreach file $edit_guides {
-        set edited [guide_blocks $file]
-        dict for {name body} $edited {
-            dict set guides $name $body
-        }
+    set edited [guide_blocks $edit_guide]
+    dict for {name body} $edited {
+        dict set guides $name $body
     }
     # The marked nets' guides grow by route_fix_guide_grow on every side,
     # so that the router may take them round the crowded spot: the marked
@@ -249,169 +240,6 @@ if {$mode eq "route"} {
         error "the route fix left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
     }
     save_stage 12_route.odb
-    exit
-}
-
-# Clear: move the cells beside the markers that the fix's route left
-# The fix round's route can end with a few markers where the cells' pins
-# stand densest: run close-4 left five shorts in lane 0 at (119 to 123,
-# 60 to 66) um, in 4 um windows of 58 to 65% cell area and up to 306 signal
-# pins against about 220 around them, and four route-level attempts (the
-# marked net alone, its guide grown, the nets of the cells near it, the
-# nets whose wires pass beside it) moved the shorts but did not clear them.
-# This round takes the combinational cells within route_clear_window of
-# each marker, pads them by route_clear_padding sites on each side and
-# legalizes them with every other cell locked, so that they move into the
-# free sites around the spot and leave room between them. The nets of the
-# moved cells, the nets whose wires cross their new places, the marked nets
-# and the nets whose wires pass within route_fix_window of a marker are
-# routed again, as in the fix round. Flops and the clock tree's cells stay
-# where they are, so no clock net is routed again.
-if {$mode eq "clear"} {
-    lassign [marker_report $report_dir/route_fix_drc.rpt] markers marker_nets marker_boxes
-    puts "Clear round: $markers markers left by the fix round, on nets: $marker_nets"
-    open_stage 12_route.odb
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    set reach [dbu $route_clear_window]
-    set movers {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isFixed] || [$master isSequential] ||
-            [$master getType] ne "CORE"} {
-            continue
-        }
-        set clocked 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                set clocked 1
-            }
-        }
-        if {$clocked} {
-            continue
-        }
-        set bbox [$inst getBBox]
-        foreach box $marker_boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$bbox xMax] >= [dbu $x0] - $reach && [$bbox xMin] <= [dbu $x1] + $reach &&
-                [$bbox yMax] >= [dbu $y0] - $reach && [$bbox yMin] <= [dbu $y1] + $reach} {
-                lappend movers $inst
-                break
-            }
-        }
-    }
-    if {![llength $movers]} {
-        error "no movable cell within $route_clear_window um of the $markers markers"
-    }
-    set before [dict create]
-    foreach inst $movers {
-        dict set before [$inst getName] [$inst getLocation]
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set padded {}
-    foreach inst $movers {
-        set cell [sta::find_instance [$inst getName]]
-        if {$cell eq "NULL" || $cell eq ""} {
-            error "the timer has no cell [$inst getName]"
-        }
-        lappend padded $cell
-    }
-    set_placement_padding -instances $padded -left $route_clear_padding -right $route_clear_padding
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    set moved {}
-    set touched [dict create]
-    foreach inst $movers {
-        lassign [dict get $before [$inst getName]] x0 y0
-        lassign [$inst getLocation] x1 y1
-        if {$x0 == $x1 && $y0 == $y1} {
-            continue
-        }
-        lappend moved $inst
-        puts [format "Moved %s (%s) from (%.3f, %.3f) to (%.3f, %.3f) um" [$inst getName] \
-                  [[$inst getMaster] getName] [um $x0] [um $y0] [um $x1] [um $y1]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-    puts "Moved [llength $moved] of the [llength $movers] cells within $route_clear_window um of the markers"
-    if {![llength $moved]} {
-        error "legalization moved none of the [llength $movers] cells beside the markers"
-    }
-    set handle [open $marker_nets_file w]
-    foreach name $marker_nets {
-        set net [find_net $block $name]
-        if {$net eq "NULL"} {
-            error "marker net $name is not in the database"
-        }
-        if {[$net getSigType] eq "SIGNAL"} {
-            dict set touched [$net getName] 1
-            puts $handle [$net getName]
-        }
-    }
-    set halo [dbu 0.05]
-    set cell_boxes {}
-    foreach inst $moved {
-        set bbox [$inst getBBox]
-        lappend cell_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
-                                [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
-    }
-    # A clock net whose leaf wire crosses a moved cell is routed again too,
-    # as in the fix round: a kept wire over a moved cell's pins shorts them.
-    set crossing 0
-    set crossing_clocks {}
-    foreach name [nets_with_wires_in $cell_boxes {M1 M2 M3}] {
-        if {![dict exists $touched $name]} {
-            dict set touched $name 1
-            incr crossing
-            if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-                lappend crossing_clocks $name
-            }
-        }
-    }
-    puts "Routing again $crossing nets whose wires cross the moved cells, [llength $crossing_clocks] clock nets among them: $crossing_clocks"
-    set boxes {}
-    set margin [dbu $route_fix_window]
-    foreach box $marker_boxes {
-        lassign $box x0 y0 x1 y1
-        lappend boxes [list [expr {[dbu $x0] - $margin}] [expr {[dbu $y0] - $margin}] \
-                           [expr {[dbu $x1] + $margin}] [expr {[dbu $y1] + $margin}]]
-    }
-    set neighbours 0
-    foreach name [nets_with_wires_in $boxes {M1 M2 M3 M4 M5 M6 M7}] {
-        if {![dict exists $touched $name] && [[$block findNet $name] getSigType] ne "CLOCK"} {
-            dict set touched $name 1
-            puts $handle $name
-            incr neighbours
-        }
-    }
-    close $handle
-    puts "Routing again $neighbours signal nets whose wires pass within $route_fix_window um of a marker"
-    dict for {name unused} $touched {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "Dropped the wires of [dict size $touched] nets: [dict keys $touched]"
-    global_route -end_incremental -congestion_report_file $report_dir/route_clear_congestion.rpt -allow_congestion
-    write_guides $edit_guide
-    save_stage $edit_odb
-    exec env ROUTE_FIX_MODE=route ROUTE_FIX_ROUND=clear openroad -no_init -no_splash -threads $threads -exit \
-        flow/route_fix.tcl -log $build_dir/logs/12_route_clear_route.log >@ stdout 2>@ stderr
     exit
 }
 
@@ -748,10 +576,3 @@ save_stage $edit_odb
 exec env ROUTE_FIX_MODE=route openroad -no_init -no_splash -threads $threads -exit flow/route_fix.tcl \
     -log $build_dir/logs/12_route_fix_route.log >@ stdout 2>@ stderr
 
-# Clear the markers that the fix round's route left, if any
-lassign [marker_report $report_dir/route_fix_drc.rpt] markers names boxes
-if {$markers && $route_clear_rounds} {
-    puts "The fix round left $markers markers; clearing the cells beside them"
-    exec env ROUTE_FIX_MODE=clear ROUTE_FIX_ROUND=clear openroad -no_init -no_splash -threads $threads -exit \
-        flow/route_fix.tcl -log $build_dir/logs/12_route_clear.log >@ stdout 2>@ stderr
-}
