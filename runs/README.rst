@@ -85,6 +85,7 @@ gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7   
 eco-6     6c7089a to 4955ac6    ECO sign-off [28]_           +2.1      0.0         +3.1       --        3      9,230.1
 rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0         +2.4       --        5      9,222.9
 ci-14     add05f0, clean        scan [5]_                    --        --          --         --        --     --
+clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --          --         --        224    --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -154,6 +155,8 @@ ci-14     add05f0, clean        scan [5]_                    --        --       
    ECO route
 .. [29] ``signoff run --release`` on close-4's final database; open items
    count as failures
+.. [30] a clear round on close-4's route fix database in a scratch clone,
+   stopped after round 12; router markers after that round
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -282,4 +285,7 @@ rel-b4    the release bars on close-4: SIGNOFF FAIL, 27 passed, routing
           and lvs failed (the five shorts)
 ci-14     the CI's steps pass from a fresh clone with an empty HOME,
           40 min 46 s on an idle machine
+clear-1   cells within 1 um of close-4's five markers padded and
+          legalized, 372 nets routed again: 224 markers after round
+          12 against fix-6's 47; stopped, not kept
 ========  ==========================================================
