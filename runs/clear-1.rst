@@ -24,9 +24,9 @@ against about 41 to 52% and 200 to 250 pins around them.
    Routing again 64 signal nets whose wires pass within 0.2 um of a marker
    Dropped the wires of 372 nets
 
-Of the moved cells, 9 were coefficient-broadcast buffers (``place94xx`` and
-``place95xx``) and 5 coefficient staging inverters; the rest lane 0
-logic.
+Of the 54 moves that the log lists one by one, 8 were coefficient-broadcast
+buffers (``place9429`` to ``place9642``), 5 coefficient staging inverters
+and 41 lane 0 cells.
 
 Router markers after each round
 -------------------------------
