@@ -86,6 +86,8 @@ eco-6     6c7089a to 4955ac6    ECO sign-off [28]_           +2.1      0.0      
 rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0         +2.4       --        5      9,222.9
 ci-14     add05f0, clean        scan [5]_                    --        --          --         --        --     --
 clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --          --         --        224    --
+eco-7     9893193, close-4      ECO route fix, stopped [31]_ -22.8     --          10.1       --        5      --
+pd-1      9893193 + branch      global route [32]_           +0.2      0.0         +9.9       0         --     9,404.3
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -157,6 +159,12 @@ clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --       
    count as failures
 .. [30] a clear round on close-4's route fix database in a scratch clone,
    stopped after round 12; router markers after that round
+.. [31] the ECO revision on close-4's final database in a scratch clone,
+   stopped in its route fix's route; slack of the edit on global route
+   parasitics, router markers after the ECO's route (close-4's own five)
+.. [32] placement density 0.55 and a fanout limit of 24 at placement
+   repair, from close-1's grid database in a scratch clone; figures after
+   global route repair
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -288,4 +296,12 @@ ci-14     the CI's steps pass from a fresh clone with an empty HOME,
 clear-1   cells within 1 um of close-4's five markers padded and
           legalized, 372 nets routed again: 224 markers after round
           12 against fix-6's 47; stopped, not kept
+eco-7     the ECO on close-4's base: its own 702 nets route clean, the
+          base's five shorts stay; the route fix's probe sizes up 76
+          drivers (113 pins over at SS before repair); stopped in the
+          route fix's route for memory
+pd-1      density 0.55 and fanout 24 at placement: worst window at
+          global route 477 to 443 pins, 40 to 13 windows over 400,
+          setup +0.2 ps and hold +9.9 ps after repair; detailed route
+          running
 ========  ==========================================================
