@@ -208,6 +208,14 @@ set route_layers {M2 M7}
 set route_rounds 20
 set antenna_route_rounds 2
 set eco_route_rounds 20
+# The ECO edit sizes up the drivers of its new and touched nets whose slew on
+# the placement estimate comes within this share (percent) of the limit:
+# the routed wires run longer than the estimate, and run eco-7's route
+# fix found 113 pins over the limit at SS on the revision's route.
+set eco_slew_margin 35
+# The ECO's new cells settle at the mean of the cells on their nets of at
+# most this many pins
+set eco_settle_pins 8
 # The route fix stage routes again, in grown guides, the signal nets whose
 # wires pass within this distance (um) of each marker that the router left
 # (at 0.3 um, 49 nets beside close-2's last marker, two of them clock nets);

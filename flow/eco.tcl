@@ -223,7 +223,14 @@ foreach inst $new_cells {
     $inst setLocation [dbu [expr {($left + $right) / 2}]] [dbu $bottom]
     $inst setPlacementStatus PLACED
 }
+# A net of more than eco_settle_pins pins does not pull its cells: in run
+# eco-7 the zeroing enable's 96 loads, all new, held each other at the
+# west band's start, so the AND gate of bank_write_data[1] stood at x 41 um
+# with its driver and its load at x 185 and 183 um, and 113 pins came out
+# over the slew limit on the route. The enable's buffers follow their
+# loads' groups instead.
 proc settle {cells rounds} {
+    global eco_settle_pins
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $cells {
             set xs {}
@@ -231,6 +238,9 @@ proc settle {cells rounds} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
+                }
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $eco_settle_pins} {
                     continue
                 }
                 foreach other [$net getITerms] {
@@ -467,6 +477,118 @@ proc delay_pin {iterm index} {
     return $buffer
 }
 
+# Size up the drivers of the new and touched nets that come near the slew
+# limit on the placement estimate
+# Run eco-7's route fix found 113 pins over 310 ps at SS on the revision's
+# route before repair, on the nets of 76 drivers: 31 of the new gates and
+# 43 drivers of bank_write_data that the change loads. Sized after the
+# route, their cells cross 494 kept nets, which the route fix must route
+# again. They are sized here, before the route, against a limit tightened
+# by eco_slew_margin for the longer routed wires, one step a pass. The
+# base's flops and the clock tree's cells keep their size.
+set eco_slew_target 0
+proc eco_slew_violators {target} {
+    set_max_transition $target [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators -max_count 100000 }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin_name]} {
+            lappend pins $pin_name
+        }
+    }
+    return $pins
+}
+with_output_to_variable text { report_check_types -max_slew }
+if {![regexp -line {^\S+\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)} $text -> slew_limit worst_slew slack]} {
+    error "no slew check line in:\n$text"
+}
+set eco_slew_target [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+set sizable [dict create]
+foreach inst $new_cells {
+    dict set sizable [$inst getName] 1
+}
+dict for {name unused} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            dict set sizable [$inst getName] 1
+        }
+    }
+}
+foreach inst $new_flops {
+    dict set sizable [$inst getName] 1
+}
+set sized {}
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    foreach pin_name [eco_slew_violators $eco_slew_target] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell_name [get_full_name [get_cells -of_objects $driver]]
+            set inst [$block findInst $cell_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+            }
+            if {$inst ne "NULL" && [dict exists $sizable [$inst getName]]} {
+                dict set drivers [$inst getName] $inst
+            }
+        }
+    }
+    set step 0
+    dict for {name inst} $drivers {
+        set old [[$inst getMaster] getName]
+        set new [next_size $old]
+        if {$new eq ""} {
+            puts "No larger size of $old for $name"
+            continue
+        }
+        if {![$inst swapMaster [$db findMaster $new]]} {
+            error "cannot swap $name from $old to $new"
+        }
+        puts "Sized $name from $old to $new"
+        incr step
+        if {[lsearch -exact $sized $inst] < 0} {
+            lappend sized $inst
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    puts "Slew pass $pass: [dict size $drivers] drivers over $eco_slew_target ps on the estimate, $step sized up"
+    if {!$step} {
+        break
+    }
+}
+set_max_transition $slew_limit [current_design]
+# Legalize the sized cells with every other cell locked
+if {[llength $sized]} {
+    set unlocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend unlocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unlocked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+puts "Sized up [llength $sized] drivers for slew before the route"
+
 # Delay the new paths that miss hold, at the root of a shared trunk
 # Each new flop's output and each new net that fans out to buffers is
 # delayed where it leaves its driver, so that one chain serves all of its
@@ -576,7 +698,7 @@ set removed [expr {$start_cells - $kept}]
 # eco-4). Such nets are routed again.
 set cell_boxes {}
 set halo [dbu 0.05]
-foreach inst $placed_cells {
+foreach inst [lsort -unique [concat $placed_cells $sized]] {
     set bbox [$inst getBBox]
     lappend cell_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
                             [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
@@ -590,7 +712,7 @@ if {[llength $cell_boxes]} {
         }
     }
 }
-puts "Routing again $crossing nets whose wires cross the [llength $placed_cells] new or moved cells"
+puts "Routing again $crossing nets whose wires cross the [llength $placed_cells] new or moved cells and the [llength $sized] sized ones"
 
 # Drop the wires of every touched net and route them globally again
 set rerouted 0
@@ -620,6 +742,7 @@ puts $report "cells_moved $moved"
 puts $report "cells_added_and_moved [expr {$added + $moved}]"
 puts $report "gates_swept $swept"
 puts $report "fanout_buffers [llength $buffers]"
+puts $report "drivers_sized_for_slew [llength $sized] (target $eco_slew_target ps on the placement estimate)"
 puts $report "nets_rerouted $rerouted"
 foreach key [dict keys $before] {
     puts $report [format "%s_ps before %.1f after %.1f" $key [dict get $before $key] [dict get $after $key]]

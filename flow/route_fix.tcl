@@ -276,50 +276,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 global_route -start_incremental
 
-# The next drive strength of a cell's own family and flavour
-# ASAP7 names a cell BASExDRIVE_ASAP7_75t_FLAVOUR, the drive written with p
-# for a point (x1p5) and a trailing f for the fast variants (x6f). Masters
-# that the flow does not use are skipped, except by a pattern that the cell's
-# own master matches: the scan flops are barred from synthesis and repair
-# (SDF*), and a scan flop may still take the next size of its own kind.
-proc drive_of {name} {
-    if {![regexp {^(.+?)x(\d+(?:p\d+)?)f?_ASAP7_75t_(L|R|SL)$} $name -> base drive flavour]} {
-        return ""
-    }
-    return [list $base [string map {p .} $drive] $flavour]
-}
-proc next_size {master_name} {
-    global dont_use
-    set own [drive_of $master_name]
-    if {$own eq ""} {
-        return ""
-    }
-    lassign $own base drive flavour
-    set best ""
-    set best_drive 0
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            set other [drive_of $name]
-            if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 2] ne $flavour} {
-                continue
-            }
-            set skip 0
-            foreach pattern $dont_use {
-                if {[string match $pattern $name] && ![string match $pattern $master_name]} {
-                    set skip 1
-                }
-            }
-            set other_drive [lindex $other 1]
-            if {!$skip && $other_drive > $drive && ($best eq "" || $other_drive < $best_drive)} {
-                set best $name
-                set best_drive $other_drive
-            }
-        }
-    }
-    return $best
-}
-
 # Split a net's loads into groups of at most route_fix_split_loads, each
 # behind a buffer of its own at the group's centre
 # The groups come from halving the loads along the wider side of their
