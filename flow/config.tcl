@@ -108,7 +108,20 @@ set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
 
 # Placement
-set place_density 0.60
+# Target density of global placement. At 0.60 lane 0's densest 5 um
+# windows held up to 477 signal pins after the global route (40 windows
+# over 400, mean 247), where every detailed route since close-1 left its
+# last markers; at 0.55 the worst held 443 and 13 windows were over 400,
+# setup after global route repair was +0.2 ps against +1.9, and the
+# detailed route had no marker after its tenth round, in 1 h 21 min
+# against close-1's 21 rounds, 2 h 23 min and one marker (run pd-1).
+set place_density 0.55
+# Fanout limit of the placement repair. The library sets none, and lane
+# nets of up to 109 loads came out over the slew limit after the route, so
+# that the route fix had to split them behind new buffers (runs close-2 and
+# fix-6). With this limit the placement repair buffers 778 nets (runs
+# fanout-1 and pd-1).
+set place_max_fanout 24
 set eco_reserve_density 0.5
 set eco_reserve_height 8.1
 set setup_repair_passes 10

@@ -6,7 +6,8 @@ open_stage 6_global_place.odb
 # Give each load of a tie cell a tie cell of its own
 repair_ties
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, with the flow's own fanout limit
+set_max_fanout $place_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -verbose
 
