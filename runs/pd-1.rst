@@ -55,4 +55,38 @@ and the write crossbar. The densest now is x 110 to 115 um, y 65 to
 Detailed route
 --------------
 
-Running; its figures follow in this record when it ends.
+``make route`` at 12 threads (the flow's ``ROUTE_THREADS``); for part of
+the time two ECO edit sessions and the ECO revision's release run, which
+was stopped for memory, ran beside it. Markers after each round:
+
+.. code-block:: text
+
+   pd-1     35524 10026 9341 863 166 45 22 18 18 0
+   close-1  36675 11687 10794 1430 370 260 142 124 83 55 27 19 19 8 8 8 5 5 5 1 1
+   rel-5    36163 12102 11169 1551 510 335 206 117 74 41 33 10 6 5 5 5 0
+
+   The detailed route left 0 markers after round 20
+   Antenna repair took 0 rounds, 0 pin and 0 net violations
+
+The router stops at the first round without a marker, here the tenth
+(round 9); the log's line names the bound, 20. The route took 1 h 21 min
+(18:46 to 20:07), against close-1's 2 h 23 min.
+
+Route fix
+---------
+
+The route fix stage's probe on the extracted route, before any repair:
+
+=======  ================  =========================  =========
+corner   worst slew (ps)   pins over 310.4 ps         drivers
+=======  ================  =========================  =========
+SS       352.5             17                         2
+TT       291.4             0                          0
+FF       290.3             0                          0
+=======  ================  =========================  =========
+
+(close-1's route: six nets, five of them split behind 22 buffers.) Both
+drivers were sized up one step, none split: the lane 1 flop
+``store[691]`` (``SDFHx1`` to ``SDFHx2``) and the lane 0 fanout buffer
+``fanout13505`` (``BUFx2`` to ``BUFx3``), and their 7 nets and the 15
+nets whose wires cross them, 22 in all, were routed again.
