@@ -9,9 +9,11 @@ export THREADS
 PYTHON_EXE ?= python3
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-# The detailed router's stages take 12 threads, and nothing else runs beside them
+# The detailed router's stages take 12 threads and about 30 GB, and wait
+# for the route lock, which the base's sign-off run holds in make signoff
 ROUTE_THREADS ?= 12
-OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ROUTE_LOCK := $(CURDIR)/build/route.lock
+OPENROAD_ROUTE := flock $(ROUTE_LOCK) env THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SETTINGS := flow/config.tcl flow/common.tcl
 
@@ -298,23 +300,29 @@ signoff-base: gds
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Both revisions: the base's flow to GDS, the ECO revision's flow on the
-# base's final database, then each revision's own checks and sign-off run
-# beside the other's, each run whatever the other gave. The patched RTL is
-# synthesized beside the base's flow, since it needs nothing of the base.
-# The ECO's route never runs beside a sign-off run: at about 30 GB it was
-# killed for memory beside the base's sign-off and its gate simulation's
-# compiles on this 47 GB machine (run eco-6, and run eco-5 before it). Two
-# sign-off runs side by side fit. The base's half writes its own log, shown
-# at the end.
+# Both revisions: the base's flow to GDS, then the base's own checks and
+# sign-off run beside the ECO revision's flow on the base's final database,
+# then the revision's own checks and sign-off run, each run whatever the
+# other gave. The patched RTL is synthesized beside the base's flow, since
+# it needs nothing of the base. The ECO's route never runs beside a
+# sign-off run: at about 30 GB it was killed for memory beside the base's
+# sign-off and its gate simulation's compiles on this 47 GB machine (run
+# eco-6, and run eco-5 before it). So the base's half holds the route lock
+# (ROUTE_LOCK) from before the revision's flow starts until its sign-off
+# run ends, and the revision's routing stages wait for it; its edit runs
+# beside. The base's final database is built before, so nothing under the
+# lock routes. The base's half writes its own log, shown at the end.
 signoff:
 	@failed=""; \
 	mkdir -p $(ECO_BUILD)/logs $(BUILD)/logs; \
 	$(MAKE) --no-print-directory eco-synth > $(ECO_BUILD)/logs/eco_synth_make.log 2>&1 & eco_synth=$$!; \
 	if $(MAKE) --no-print-directory gds; then \
+		rm -f $(BUILD)/logs/signoff_base.locked; \
+		( exec 9> $(ROUTE_LOCK); flock 9; touch $(BUILD)/logs/signoff_base.locked; \
+		  $(MAKE) --no-print-directory signoff-base ) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
+		while [ ! -e $(BUILD)/logs/signoff_base.locked ] && kill -0 $$base 2> /dev/null; do sleep 1; done; \
 		wait $$eco_synth || { cat $(ECO_BUILD)/logs/eco_synth_make.log; echo "make signoff: the patched RTL's synthesis failed"; }; \
 		$(MAKE) --no-print-directory eco-gds || echo "make signoff: the ECO revision's flow failed"; \
-		$(MAKE) --no-print-directory signoff-base > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
 		$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 		wait $$base || failed="$$failed base"; \
 		echo "== the base's checks and sign-off run ($(BUILD)/logs/signoff_base.log)"; \
