@@ -114,6 +114,18 @@ write data of every bank. The partial blockages are removed before
 legalization, because the legalizer would otherwise treat the taps under them
 as outside the rows.
 
+The ECO's edit settles each new cell at the centre of the pins of its nets
+of at most eight pins (``eco_settle_pins``) before legalization, so that
+the gates land beside the write data that they gate and its drivers, in
+the centre band where those drivers stand, and not only in the two bands.
+Nets of more pins are left out of that centre: the new enable's net, with
+96 loads, had drawn every gate of the first edit to one spot about 144 um
+west of its data (run eco-7, on close-4's base). With the change (commit
+dbb7e15) the edit on close-4's base sized 2 drivers for slew before the
+route, against 31, and marked 1,373 nets for the route, against 662,
+because the gates now sit inside the denser centre band; that edit's route
+has not been run.
+
 Keep-outs
 ---------
 

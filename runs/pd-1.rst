@@ -90,3 +90,13 @@ drivers were sized up one step, none split: the lane 1 flop
 ``store[691]`` (``SDFHx1`` to ``SDFHx2``) and the lane 0 fanout buffer
 ``fanout13505`` (``BUFx2`` to ``BUFx3``), and their 7 nets and the 15
 nets whose wires cross them, 22 in all, were routed again.
+
+End
+---
+
+The route fix's route had left 493 markers after its first round (round
+0) and was in its second when the machine that held the run's build was
+replaced. The run's databases were lost with it, so pd-1 has no route
+repair, final database or sign-off of its own. Its flow is the flow of
+commit 732ce2e on, and run rel-6 (``make signoff`` from a clean clone)
+builds it again from synthesis.
