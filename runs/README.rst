@@ -87,7 +87,8 @@ rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0      
 ci-14     add05f0, clean        scan [5]_                    --        --          --         --        --     --
 clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --          --         --        224    --
 eco-7     9893193, close-4      ECO route fix, stopped [31]_ -22.8     --          10.1       --        5      --
-pd-1      9893193 + branch      global route [32]_           +0.2      0.0         +9.9       0         --     9,404.3
+pd-1      9893193 + branch      route fix [32]_              +0.2      0.0         +9.9       0         --     9,404.3
+ci-15     1598d1b, clean        scan [5]_                    --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -303,5 +304,8 @@ eco-7     the ECO on close-4's base: its own 702 nets route clean, the
 pd-1      density 0.55 and fanout 24 at placement: worst window at
           global route 477 to 443 pins, 40 to 13 windows over 400,
           setup +0.2 ps and hold +9.9 ps after repair; detailed route
-          running
+          clean after its tenth round (1 h 21 min); build lost with its
+          machine in the route fix's route
+ci-15     the CI's steps pass from a fresh clone with an empty HOME,
+          25 min 21 s beside rel-6 on a newer machine
 ========  ==========================================================
