@@ -316,7 +316,8 @@ signoff:
 	@failed=""; \
 	mkdir -p $(ECO_BUILD)/logs $(BUILD)/logs; \
 	$(MAKE) --no-print-directory eco-synth > $(ECO_BUILD)/logs/eco_synth_make.log 2>&1 & eco_synth=$$!; \
-	if $(MAKE) --no-print-directory gds; then \
+	if $(MAKE) --no-print-directory gds && { $(MAKE) --no-print-directory -q gds || \
+		{ echo "make signoff: gds is not up to date after its build, and a rebuild under the route lock would wait for itself"; false; }; }; then \
 		rm -f $(BUILD)/logs/signoff_base.locked; \
 		( exec 9> $(ROUTE_LOCK); flock 9; touch $(BUILD)/logs/signoff_base.locked; \
 		  $(MAKE) --no-print-directory signoff-base ) > $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \

@@ -268,6 +268,9 @@ puts "Nets within $route_fix_slew_margin% of the slew limit at $route_fix_corner
 if {$markers == 0 && ![llength $slew_drivers]} {
     puts "No marker and no slew miss; the route stays as it is"
     file copy -force $build_dir/12_route_raw.odb $build_dir/12_route.odb
+    # file copy keeps the source's date to the second, which make then
+    # reads as older than the route and builds again
+    file mtime $build_dir/12_route.odb [clock seconds]
     exit
 }
 
