@@ -89,6 +89,7 @@ clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --       
 eco-7     9893193, close-4      ECO route fix, stopped [31]_ -22.8     --          10.1       --        5      --
 pd-1      9893193 + branch      route fix [32]_              +0.2      0.0         +9.9       0         --     9,404.3
 ci-15     1598d1b, clean        scan [5]_                    --        --          --         --        --     --
+rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0         +2.4       0         0      9,412.1
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -166,6 +167,9 @@ ci-15     1598d1b, clean        scan [5]_                    --        --       
 .. [32] placement density 0.55 and a fanout limit of 24 at placement
    repair, from close-1's grid database in a scratch clone; figures after
    global route repair
+.. [33] make signoff from a clean clone, hung after the base's GDS on the
+   route fix's copied date; the base's own checks and sign-off run then
+   stage by stage on its build; router markers after the detailed route
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -308,4 +312,8 @@ pd-1      density 0.55 and fanout 24 at placement: worst window at
           machine in the route fix's route
 ci-15     the CI's steps pass from a fresh clone with an empty HOME,
           25 min 21 s beside rel-6 on a newer machine
+rel-6     make signoff from a clean clone: no router marker after ten
+          rounds, no slew miss after the route; the base's sign-off
+          fails only on stale pending rows (routing, lvs) and the record
+          of older figures; setup +2.1 ps SS, hold +2.4 ps FF
 ========  ==========================================================
