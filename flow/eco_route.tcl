@@ -77,22 +77,21 @@ set_routing_layers -signal [join $route_layers -]
 # The router can stop with DRT-1231 on pins of nets that the ECO did not
 # touch, whose old wires block the access points of a new neighbour. Their
 # wires are destroyed and the route is run again. The Tcl error carries only
-# the message number, so the pins are read from the stage's log.
-set route_log $build_dir/logs/12_route.log
+# the message number, so the pins are read from the router's own output,
+# which route_once keeps in route_output: the stage's log file is written
+# late, and run rel-6's ECO read no DRT-1231 line from it.
+set route_output ""
 proc drop_named_nets {} {
-    global route_log
+    global route_output
     set block [ord::get_db_block]
     set dropped 0
     set lines {}
-    if {[file exists $route_log]} {
-        set handle [open $route_log]
-        foreach line [split [read $handle] "\n"] {
-            if {[string match *DRT-1231* $line]} {
-                lappend lines $line
-            }
+    foreach line [split $route_output "\n"] {
+        if {[string match *DRT-1231* $line]} {
+            lappend lines $line
         }
-        close $handle
     }
+    puts "DRT-1231 lines in the router's output: [llength $lines]"
     foreach word [regexp -all -inline {[^\s,;:()'"]+} [join $lines " "]] {
         set net [$block findNet $word]
         if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
@@ -111,8 +110,13 @@ proc drop_named_nets {} {
 
 # Route the new and touched nets, keeping the base's wires
 proc route_once {} {
-    global report_dir route_options
-    detailed_route {*}$route_options -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+    global report_dir route_options route_output
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_options -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]
+    set route_output [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
 }
 
 set attempts 0
