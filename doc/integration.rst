@@ -10,10 +10,13 @@ clock, feed and test the tile in the chip. The function is given in
 :doc:`specification`, and the ports and registers in :doc:`interface`.
 
 The tile is not signed off yet. Every figure below names the run that made it.
-The latest views of the base come from run ``close-4``, whose setup, hold,
-slew and capacitance pass at sign-off at every corner but whose route
-keeps five router shorts (see Open items). The ECO revision's views come
-from run ``eco-6``, on run close-2's base (see Open items).
+The latest views of the base come from run ``rel-6`` (``make signoff`` from
+a clean clone of commit 54a2313, its own checks and sign-off run then stage
+by stage on its build): routing, LVS and DRC pass there, and setup, hold,
+slew and capacitance pass at every corner; its sign-off run failed only on
+stale pending rows and the record of older figures (see Open items). The
+ECO revision's views come from run ``eco-6``, on run close-2's base (see
+Open items).
 
 Views
 -----
@@ -170,22 +173,22 @@ Clock insertion and skew
 
 You must balance the top's clock tree against the tile's insertion delay.
 The figures below come from the timing-view sessions of ``make views`` on
-run ``close-4`` (commit 1e39771's view scripts), rising edges, with the clock
+run ``rel-6`` (commit 54a2313's view scripts), rising edges, with the clock
 ports undriven and the extracted wires of its final database. The latency
 range is that of the register and SRAM clock pins, and the skew is the
 spread of that range.
 
 ==================================  ============  ============  ============
-figure (run ``close-4``)            SS            TT            FF
+figure (run ``rel-6``)              SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                211.5-345.0   156.6-267.8   125.5-224.7
-``core_clk`` spread                 133.5         111.2         99.2
-``core_clk`` mean register arrival  268.4         202.6         165.8
-``fabric_clk`` latency              57.9-73.7     43.7-56.7     35.6-47.1
-``fabric_clk`` spread               15.8          13.0          11.5
-``fabric_clk`` mean arrival         65.1          49.7          40.8
-setup WNS                           +2.1          +167.0        +237.8
-hold WNS                            +13.6         +9.8          +2.4
+``core_clk`` latency                205.3-342.0   151.1-265.8   120.5-223.7
+``core_clk`` spread                 136.7         114.7         103.2
+``core_clk`` mean register arrival  260.1         197.1         161.9
+``fabric_clk`` latency              56.8-70.4     43.3-54.1     35.5-44.7
+``fabric_clk`` spread               13.6          10.8          9.2
+``fabric_clk`` mean arrival         63.6          48.6          40.0
+setup WNS                           +2.1          +159.7        +234.9
+hold WNS                            +24.6         +15.1         +2.4
 ==================================  ============  ============  ============
 
 All times are in ps. Port budgets count from the mean register arrival, so
@@ -193,8 +196,8 @@ a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
 300 ps to the latest sink), and the run is not signed off, so balance the
 top against the views of a signed-off run, not against these figures.
-(Run rel-5's views, the previous ones, read the same tree within 1 ps;
-their hold missed at TT and FF.)
+(Run close-4's views, the previous ones, on close-1's placement, read
+211.5-345.0 ps at SS, and 268.4 ps of mean register arrival.)
 
 M7 keep-out and power feed
 --------------------------
@@ -229,21 +232,25 @@ does not hold.
 Power and drop
 --------------
 
-The figures come from the sign-off run of ``pass-1``, at TT, with the
-activity of the bench's sustained workload frame (60,175 ns). The SRAMs have
-a typical view only, so their share is an estimate.
+The figures come from the sign-off run of ``rel-6``, at TT, with the
+activity of the bench's sustained workload frame (60,175 ns), and its
+static drop from the bumps' feed points. The SRAMs have a typical view
+only, so their share is an estimate.
 
 =========================  ==================
-figure (run ``pass-1``)    value
+figure (run ``rel-6``)     value
 =========================  ==================
-total power                107.5 mW
+total power                102.9 mW
 SRAMs                      79.6 mW
-combinational logic        16.4 mW
-clock network              5.9 mW
+combinational logic        13.9 mW
 registers                  5.6 mW
-static drop, VDD           1.04% (7.2 mV)
-static drop, VSS           0.89%
+clock network              3.7 mW
+leakage                    2.0 mW
+static drop, VDD           1.71% (12.0 mV)
+static drop, VSS           1.97% (13.8 mV)
 =========================  ==================
+
+(Run pass-1, on an earlier placement and tree: 107.5 mW, VDD 1.04%.)
 
 The tile's limit is 3% of static drop on each rail, measured from the feed
 points at the bumps. Your drop from the supply to the bumps adds to the
@@ -294,14 +301,14 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off. Run ``close-4``'s sign-off meets setup, hold,
-  slew and capacitance at every corner and passes DRC, but five router
-  shorts in lane 0 fail routing and LVS (VSS to a signal among them). It is
-  a run brought forward stage by stage, not the clean run that counts.
+* The tile is not signed off. Run ``rel-6``'s sign-off passes routing,
+  LVS, DRC, setup, hold, slew and capacitance at every corner, but it ran
+  stage by stage after ``make signoff`` hung on a file date, so it is not
+  the clean run that counts; run rel-8 repeats it.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision's views come from run eco-6, built on run close-2's
   base (one router short, two long lane nets over the slew limit), not on
-  close-4's.
+  rel-6's.
 * The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.
