@@ -58,15 +58,15 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
     error "[llength $unguided] nets without wires have no guide: [lrange $unguided 0 9]"
 }
-set guided 0
+set route_nets {}
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         $net clearGuides
     } elseif {[llength [$net getGuides]]} {
-        incr guided
+        lappend route_nets [$net getName]
     }
 }
-puts "Routing $guided nets without wires; every other net keeps its wires"
+puts "Routing [llength $route_nets] nets without wires; every other net keeps its wires"
 
 # Bound the router's rounds, from the command line if asked
 set rounds [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $eco_route_rounds}]
@@ -80,9 +80,15 @@ set_routing_layers -signal [join $route_layers -]
 # the message number, so the pins are read from the router's own output,
 # which route_once keeps in route_output: the stage's log file is written
 # late, and run rel-6's ECO read no DRT-1231 line from it.
+# The route then starts again from where the first began: the wires that
+# the stopped route left on the ECO's nets are destroyed too, and the named
+# nets and those get their guides back from the merged file. Without that,
+# rel-6's ECO routed again over the stopped route's wires and stayed at
+# 10,093 markers for 18 rounds, and the named net, whose guide had been
+# cleared with the others of routed nets, was left without wires.
 set route_output ""
 proc drop_named_nets {} {
-    global route_output
+    global route_output route_nets merged
     set block [ord::get_db_block]
     set dropped 0
     set lines {}
@@ -102,7 +108,36 @@ proc drop_named_nets {} {
         }
         if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            lappend route_nets [$net getName]
             incr dropped
+        }
+    }
+    if {!$dropped} {
+        return 0
+    }
+    set route_nets [lsort -unique $route_nets]
+    set partial 0
+    foreach name $route_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr partial
+        }
+    }
+    read_guides $merged
+    set guided 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        } elseif {[llength [$net getGuides]]} {
+            incr guided
+        }
+    }
+    puts "Destroyed the stopped route's wires on $partial nets; routing $guided nets without wires again"
+    foreach name $route_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![llength [$net getGuides]] && [$net getSigType] ni {POWER GROUND}} {
+            error "net $name to be routed again has no guide"
         }
     }
     return $dropped
