@@ -1,0 +1,46 @@
+Run eco-8: the ECO revision on run rel-6's base
+===============================================
+
+The ECO revision's stages on run rel-6's final database, in rel-6's clone
+(commit 54a2313, with later commits' ``flow/eco_route.tcl`` copied in, as
+each attempt says), stage by stage, while run rel-8 went on beside it.
+Each routing stage took rel-8's route lock, so that no two detailed routes
+and no route beside a sign-off run shared the machine.
+
+Edit
+----
+
+``make eco`` (commit dbb7e15's edit, 4 threads): 97 changed endpoints, 3
+new registers; 147 cells added, 13 removed, none moved; 5 drivers sized
+up for slew before the route (target 208 ps on the placement estimate,
+two passes); no hold buffer; 1,068 nets whose wires cross the new or sized
+cells and the edit's own nets, 1,341 in all, marked for the route. Setup
+at SS on placement estimates -6.8 ps before the edit and -11.9 ps after
+(the base's routed figure at sign-off is +2.1 ps), hold at FF +4.9 ps.
+
+Route, first attempt (commit 54a2313)
+-------------------------------------
+
+The route of 1,386 nets without wires stopped in its first round with
+``DRT-1231`` on the scan enable pin ``g_lane[0].u_lane/store[192]/SE``,
+whose net (``net15208``, 14 pins) kept its base wires. The stage read no
+``DRT-1231`` line from its log file, which is written late, dropped no
+wire and stopped. Commit f004264 reads the router's own output instead.
+
+Route, second attempt (commit f004264's route script)
+-----------------------------------------------------
+
+The stage found the pin, dropped ``net15208``'s wires and routed again:
+
+.. code-block:: text
+
+   26559 11869 11188 10303 10161 10139 10127 10113 10104 10102 10094
+   10094 10094 10094 10093 10093 10093 10093 10093 10093 10093
+
+10,093 markers after round 20 (4,955 shorts, 3,545 EOL keep-outs, 555
+metal spacing, 547 EOL spacing, 384 cut spacing, 106 cut shorts), and the
+stage stopped on ``net15208`` left without wires: its guide had been
+cleared with those of every net that kept its wires, and the stopped first
+route's wires on the ECO's nets stayed in place under the second. Commit
+d4a0044 starts the retry from the edit's state (every net to be routed
+loses the stopped route's wires, and the guides are read again).
