@@ -83,9 +83,10 @@ set_routing_layers -signal [join $route_layers -]
 # The route then starts again from where the first began: the wires that
 # the stopped route left on the ECO's nets are destroyed too, and the named
 # nets and those get their guides back from the merged file. Without that,
-# rel-6's ECO routed again over the stopped route's wires and stayed at
-# 10,093 markers for 18 rounds, and the named net, whose guide had been
-# cleared with the others of routed nets, was left without wires.
+# rel-6's ECO stayed at 10,093 markers for ten rounds (the stopped route's
+# wires left under the second are the likely cause, not traced), and the
+# named net, whose guide had been cleared with the others of routed nets,
+# was left without wires.
 set route_output ""
 proc drop_named_nets {} {
     global route_output route_nets merged

@@ -40,7 +40,9 @@ The stage found the pin, dropped ``net15208``'s wires and routed again:
 10,093 markers after round 20 (4,955 shorts, 3,545 EOL keep-outs, 555
 metal spacing, 547 EOL spacing, 384 cut spacing, 106 cut shorts), and the
 stage stopped on ``net15208`` left without wires: its guide had been
-cleared with those of every net that kept its wires, and the stopped first
-route's wires on the ECO's nets stayed in place under the second. Commit
-d4a0044 starts the retry from the edit's state (every net to be routed
-loses the stopped route's wires, and the guides are read again).
+cleared with those of every net that kept its wires. The markers' cause
+was not traced; the likely one, not checked, is that the stopped first
+route's wires on the ECO's nets stayed in place under the second route.
+Commit d4a0044 starts the retry from the edit's state (every net to be
+routed loses any wires that the stopped route left, and the guides are
+read again), which mends the first cause and rules out the second.
