@@ -90,6 +90,7 @@ eco-7     9893193, close-4      ECO route fix, stopped [31]_ -22.8     --       
 pd-1      9893193 + branch      route fix [32]_              +0.2      0.0         +9.9       0         --     9,404.3
 ci-15     1598d1b, clean        scan [5]_                    --        --          --         --        --     --
 rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0         +2.4       0         0      9,412.1
+rel-8     0c551b9, clean        sign-off, PASS [34]_         +2.1      0.0         +2.4       0         0      9,412.1
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -170,6 +171,8 @@ rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0      
 .. [33] make signoff from a clean clone, hung after the base's GDS on the
    route fix's copied date; the base's own checks and sign-off run then
    stage by stage on its build; router markers after the detailed route
+.. [34] one make signoff from a clean clone with --record: SIGNOFF PASS for
+   the base; check-clocks fails (pending clock_skew)
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -316,4 +319,7 @@ rel-6     make signoff from a clean clone: no router marker after ten
           rounds, no slew miss after the route; the base's sign-off
           fails only on stale pending rows (routing, lvs) and the record
           of older figures; setup +2.1 ps SS, hold +2.4 ps FF
+rel-8     make signoff from a clean clone of one commit: the base's
+          SIGNOFF PASS, 28 passed, recorded; own checks pass but
+          check-clocks (skew 135.0 ps against 30)
 ========  ==========================================================

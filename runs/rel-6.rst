@@ -18,7 +18,8 @@ The base's own checks and ``signoff run signoff/malabo_ftr.toml -j 8``
 then ran stage by stage on the same build, after its dates were set in
 stage order by ``touch`` (``make -q gds`` gave 1 before and 0 after), so
 this is not the uninterrupted run from a clean checkout that counts; run
-rel-8 is. The layout picture is ``rel-6.png``.
+rel-8 is. Its final DEF is byte for byte rel-8's, whose layout picture
+``rel-8.png`` serves for both.
 
 Stages
 ------
