@@ -10,13 +10,14 @@ clock, feed and test the tile in the chip. The function is given in
 :doc:`specification`, and the ports and registers in :doc:`interface`.
 
 The tile is not signed off yet. Every figure below names the run that made it.
-The latest views of the base come from run ``rel-6`` (``make signoff`` from
-a clean clone of commit 54a2313, its own checks and sign-off run then stage
-by stage on its build): routing, LVS and DRC pass there, and setup, hold,
-slew and capacitance pass at every corner; its sign-off run failed only on
-stale pending rows and the record of older figures (see Open items). The
-ECO revision's views come from run ``eco-6``, on run close-2's base (see
-Open items).
+The latest views of the base come from run ``rel-8``, one ``make signoff``
+from a clean clone of commit 0c551b9, whose sign-off run gave SIGNOFF PASS
+for the base: routing, LVS and DRC pass, and setup, hold, slew and
+capacitance pass at every corner. Its own clock check still fails (see
+Open items). Run ``rel-6`` built the same final database byte for byte, and
+its views gave the same figures and the same SS timing model. The ECO
+revision's views come from run ``eco-6``, on run close-2's base (see Open
+items).
 
 Views
 -----
@@ -173,13 +174,14 @@ Clock insertion and skew
 
 You must balance the top's clock tree against the tile's insertion delay.
 The figures below come from the timing-view sessions of ``make views`` on
-run ``rel-6`` (commit 54a2313's view scripts), rising edges, with the clock
+run ``rel-8`` (commit 0c551b9's view scripts; rel-6's gave the same
+figures), rising edges, with the clock
 ports undriven and the extracted wires of its final database. The latency
 range is that of the register and SRAM clock pins, and the skew is the
 spread of that range.
 
 ==================================  ============  ============  ============
-figure (run ``rel-6``)              SS            TT            FF
+figure (run ``rel-8``)              SS            TT            FF
 ==================================  ============  ============  ============
 ``core_clk`` latency                205.3-342.0   151.1-265.8   120.5-223.7
 ``core_clk`` spread                 136.7         114.7         103.2
@@ -232,13 +234,13 @@ does not hold.
 Power and drop
 --------------
 
-The figures come from the sign-off run of ``rel-6``, at TT, with the
+The figures come from the sign-off run of ``rel-8``, at TT, with the
 activity of the bench's sustained workload frame (60,175 ns), and its
 static drop from the bumps' feed points. The SRAMs have a typical view
 only, so their share is an estimate.
 
 =========================  ==================
-figure (run ``rel-6``)     value
+figure (run ``rel-8``)     value
 =========================  ==================
 total power                102.9 mW
 SRAMs                      79.6 mW
@@ -301,14 +303,14 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off. Run ``rel-6``'s sign-off passes routing,
-  LVS, DRC, setup, hold, slew and capacitance at every corner, but it ran
-  stage by stage after ``make signoff`` hung on a file date, so it is not
-  the clean run that counts; run rel-8 repeats it.
+* The tile is not signed off as a whole. Run ``rel-8``'s sign-off run
+  gives SIGNOFF PASS for the base, but the tile's own ``check-clocks``
+  fails on the ``core_clk`` tree, and the ECO revision has no sign-off on
+  this base.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision's views come from run eco-6, built on run close-2's
   base (one router short, two long lane nets over the slew limit), not on
-  rel-6's.
+  rel-8's.
 * The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.
