@@ -76,4 +76,15 @@ wire length, vias                      868,522 um, 983,738
 mutants, control mutants               100%, 90%
 =====================================  =====================================
 
-The ECO revision's half of the run is recorded with run eco-8.
+ECO half
+--------
+
+The ECO revision's edit ran beside the base's sign-off run (01:13 to
+01:18, the same edit as run eco-8's). Its route then waited for the route
+lock, held first by the base's sign-off run and then by run eco-8's third
+route attempt. At 02:05 the run was stopped by hand before that route
+started: its route script (commit 0c551b9's) was known to stop on
+``DRT-1231`` on this edit without a retry (run eco-8's first attempt, on
+the same base and edit), and the lock was needed for eco-8's later stages.
+So this ``make signoff`` gave the base's SIGNOFF PASS and no result for
+the ECO revision.
