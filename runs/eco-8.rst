@@ -46,3 +46,25 @@ route's wires on the ECO's nets stayed in place under the second route.
 Commit d4a0044 starts the retry from the edit's state (every net to be
 routed loses any wires that the stopped route left, and the guides are
 read again), which mends the first cause and rules out the second.
+
+Route, third attempt (commit 4a22123's route script)
+----------------------------------------------------
+
+Queued on rel-8's route lock behind rel-8's base sign-off run, it started
+at 01:39. It stopped on the same ``DRT-1231``, found the pin, destroyed no
+wire of a stopped route (there was none: the stopped route had left no
+wires on the ECO's nets), read the guides again and routed 1,387 nets:
+
+.. code-block:: text
+
+   26635 11835 11179 10306 10149 10118 10103 10096 10096 10096 10093
+   10093 10093 10093 10092 10092 10092 10092 10092 10092 10092
+
+So the retry is mended (no net left without wires, ``12_route_raw.odb``
+written at 02:14 with 10,092 markers and no antenna violation), but the
+route itself does not converge. Of the 4,570 nets in the second attempt's
+markers, 944 are the ECO's own and 3,626 base nets whose wires stay fixed:
+the ECO's nets, now settled in the denser centre band, find no legal path
+past the base's fixed wires there, and the router may not move those.
+The base's route fix stage, which routes again the nets of the router's
+last markers with their guides, then ran on this route.
