@@ -63,8 +63,9 @@ wires on the ECO's nets), read the guides again and routed 1,387 nets:
 So the retry is mended (no net left without wires, ``12_route_raw.odb``
 written at 02:14 with 10,092 markers and no antenna violation), but the
 route itself does not converge. Of the 4,570 nets in the second attempt's
-markers, 944 are the ECO's own and 3,626 base nets whose wires stay fixed:
-the ECO's nets, now settled in the denser centre band, find no legal path
-past the base's fixed wires there, and the router may not move those.
+markers, 944 are the ECO's own and 3,626 base nets whose wires stay fixed.
+The reading of that count, not traced further: the ECO's nets, now settled
+in the denser centre band, find no legal path past the base's fixed wires
+there, and the router may not move those.
 The base's route fix stage, which routes again the nets of the router's
 last markers with their guides, then ran on this route.
