@@ -69,3 +69,21 @@ in the denser centre band, find no legal path past the base's fixed wires
 there, and the router may not move those.
 The base's route fix stage, which routes again the nets of the router's
 last markers with their guides, then ran on this route.
+
+Route fix (the base's stage on the ECO's route)
+-----------------------------------------------
+
+``make eco-gds`` ran the base's route fix stage on that route, at 02:14.
+Its probe on the extracted route found 7 pins over 310.4 ps at SS (worst
+436.0 ps), 2 at TT and 2 at FF, on 4 drivers: it sized up the new
+``zero_write`` flop (``SDFHx3`` to ``SDFHx4``, the enable's 96 loads),
+``eco_cell_115`` and ``u_sequencer/_1380_``, and found no larger size for
+``eco_cell_116`` (``XNOR2x2``, one load), whose miss stays. It then dropped
+the wires of 16,821 nets, those of the 10,092 markers, the 12,327 nets
+whose wires pass within 0.2 um of a marker and the 5 that cross a resized
+cell, and routed them again on their merged guides. Markers after each
+round, as far as the log showed at 03:22:
+
+.. code-block:: text
+
+   69096 10652 6640 2030 1027 617 483
