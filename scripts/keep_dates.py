@@ -42,9 +42,13 @@ for path in files:
         seen[path] = (digest, os.stat(path).st_mtime_ns)
 
 # Write the record
+# make signoff starts two makes at once, each of which runs this script: with
+# one shared temporary name, the second rename found no file (run rel-9's
+# log), so each process writes a temporary file of its own
 os.makedirs(os.path.dirname(record) or ".", exist_ok=True)
-with open(record + ".new", "w") as handle:
+temporary = f"{record}.{os.getpid()}.new"
+with open(temporary, "w") as handle:
     for path in sorted(seen):
         handle.write(f"{path}\t{seen[path][0]}\t{seen[path][1]}\n")
-os.replace(record + ".new", record)
+os.replace(temporary, record)
 print(f"keep_dates: {len(files)} files, {restored} dates restored")
