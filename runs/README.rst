@@ -91,6 +91,8 @@ pd-1      9893193 + branch      route fix [32]_              +0.2      0.0      
 ci-15     1598d1b, clean        scan [5]_                    --        --          --         --        --     --
 rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0         +2.4       0         0      9,412.1
 rel-8     0c551b9, clean        sign-off, PASS [34]_         +2.1      0.0         +2.4       0         0      9,412.1
+eco-8     54a2313, rel-6        ECO route fix, lost [35]_    -11.9     --          +4.9       --        483    --
+ci-16     07b1aef, clean        scan [5]_                    --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -173,6 +175,9 @@ rel-8     0c551b9, clean        sign-off, PASS [34]_         +2.1      0.0      
    stage by stage on its build; router markers after the detailed route
 .. [34] one make signoff from a clean clone with --record: SIGNOFF PASS for
    the base; check-clocks fails (pending clock_skew)
+.. [35] the ECO stage by stage on rel-6's base with later route scripts;
+   slack at the edit on placement estimates; markers after the route fix's
+   seventh round, when the machine stopped
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -322,4 +327,10 @@ rel-6     make signoff from a clean clone: no router marker after ten
 rel-8     make signoff from a clean clone of one commit: the base's
           SIGNOFF PASS, 28 passed, recorded; own checks pass but
           check-clocks (skew 135.0 ps against 30)
+eco-8     the ECO route alone stalls at 10,092 markers against the
+          base's fixed wires; the route fix, rerouting 16,821 nets near
+          the markers, converges (69,096 to 483 in seven rounds); lost
+          with its machine
+ci-16     the CI's steps pass from a fresh clone with an empty HOME,
+          25 min 3 s beside rel-9's synthesis and placement
 ========  ==========================================================
