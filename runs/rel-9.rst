@@ -1,0 +1,91 @@
+Run rel-9: make signoff from a clean clone, on a new machine
+============================================================
+
+``make signoff`` from a fresh clone of commit 05630a1, ``build/`` a link to
+an empty folder, 8 threads to the global route and 12 for the routing
+stages, on a machine of 15 cores and 47 GB that had replaced the one of
+runs rel-6 and rel-8; the base's half of the target runs ``signoff run
+signoff/malabo_ftr.toml -j 8 --record``. The clone lay beside a link to the
+locked limits, so the sign-off's ``lock`` check ran (2 of 2 items passed).
+``runs/signoff.csv`` holds the figures that this run recorded (written by
+``signoff run --record``). The layout picture is ``rel-9.png``.
+
+The base's flow is the same as rel-8's (commit 0c551b9; the commits between
+changed the ECO's route script and records only), but its results are not
+the same on this machine: synthesis gave the same 72,101 cells, while the
+global route read setup -1.5 ps at SS after repair (rel-8 +0.1 ps) and the
+tree, the route and the figures below differ. What differs between the two
+machines was not traced; runs at fixed threads repeat on one machine
+(rel-6 and rel-8's final DEFs were equal byte for byte).
+
+Stages
+------
+
+====================  ========  ============================================
+stage                 ended     figures (the files' dates)
+====================  ========  ============================================
+synthesis to grid     03:52     started 03:47; 72,101 cells
+global placement      04:07
+placement repair      04:09
+scan, clock tree      04:20
+global route          04:32     overflow 0; setup -1.5 ps SS, hold +10.1 ps
+                                FF after repair; 75,183 cells
+detailed route        05:25     53 min, no marker after the ninth round
+route fix             05:50     probe: 5 pins over 310.4 ps at SS on one
+                                driver (worst 315.2 ps), none at TT or FF;
+                                it sized ``g_lane[1].u_lane/fanout13717``
+                                up (BUFx2 to BUFx3) and routed 11 nets
+                                again: 223, 8, 3, 0 markers
+route repair          05:54     465 flavour swaps (66 for setup)
+final, GDS            05:56
+own checks, sign-off  06:38     beside the ECO revision's edit
+====================  ========  ============================================
+
+Markers after each round of the detailed route:
+
+.. code-block:: text
+
+   35625 10497 9395 760 130 25 4 4 0
+
+Own checks
+----------
+
+``check-final`` (79 of 79 floorplan items), ``check-scan-shift`` (SCAN
+SHIFT PASS, 8 chains) and ``check-x-reset`` (X RESET PASS) pass.
+``check-clocks`` fails, as pending ``clock_skew`` says: at SS register skew
+101.7 ps against 30 and latest sink 357.4 ps against 300, and 8 of the 14
+SRAMs after the register mean, up to 33.8 ps
+(``u_coefficient_store/g_sram[5]``); at FF skew 73.7 ps, latest sink 203.3
+ps (passes), 13 SRAMs after the mean, up to 42.5 ps. ``fabric_clk`` passes
+at both corners. The base's half ends "failed: check-clocks".
+
+Sign-off
+--------
+
+**SIGNOFF PASS malabo_ftr: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record.**
+
+=====================================  =====================================
+figure                                 value
+=====================================  =====================================
+setup, func, SS / TT / FF              +2.1 / +154.6 / +232.9 ps
+hold, func, SS / TT / FF               +21.0 / +14.9 / +3.0 ps
+setup, shift, SS                       +336.4 ps
+router violations, DRC violations      0, 0 (47,829 stock markers)
+LVS                                    pass (7 of 7)
+electrical                             13 of 13, every corner
+clock slew, port skew                  39.1 ps, 46.5 ps
+static drop, VDD / VSS                 1.71% / 1.97%
+power at TT, workload frame            102.9 mW (SRAMs 79.6 mW, estimate)
+cells, cell area, utilisation          75,984, 9,444.6 um2, 55.4%
+die                                    233.55 x 168.48 um, 39,348.5 um2,
+                                       aspect 1.386
+wire length, vias                      871,842 um, 982,988
+mutants, control mutants               100%, 90%
+=====================================  =====================================
+
+Views
+-----
+
+``make views`` ran on the base's final database in the clone after the
+base's sign-off run, beside the ECO revision's route.
