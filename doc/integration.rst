@@ -10,12 +10,13 @@ clock, feed and test the tile in the chip. The function is given in
 :doc:`specification`, and the ports and registers in :doc:`interface`.
 
 The tile is not signed off yet. Every figure below names the run that made it.
-The latest views of the base come from run ``rel-8``, one ``make signoff``
-from a clean clone of commit 0c551b9, whose sign-off run gave SIGNOFF PASS
+The latest views of the base come from run ``rel-9``, one ``make signoff``
+from a clean clone of commit 05630a1, whose sign-off run gave SIGNOFF PASS
 for the base: routing, LVS and DRC pass, and setup, hold, slew and
 capacitance pass at every corner. Its own clock check still fails (see
-Open items). Run ``rel-6`` built the same final database byte for byte, and
-its views gave the same figures and the same SS timing model. The ECO
+Open items). Run ``rel-8``, the same base flow on the machine before, gave
+SIGNOFF PASS too, with a different tree (its figures are given where they
+differ). The ECO
 revision's views come from run ``eco-6``, on run close-2's base (see Open
 items).
 
@@ -174,23 +175,22 @@ Clock insertion and skew
 
 You must balance the top's clock tree against the tile's insertion delay.
 The figures below come from the timing-view sessions of ``make views`` on
-run ``rel-8`` (commit 0c551b9's view scripts; rel-6's gave the same
-figures), rising edges, with the clock
+run ``rel-9`` (commit 05630a1's view scripts), rising edges, with the clock
 ports undriven and the extracted wires of its final database. The latency
 range is that of the register and SRAM clock pins, and the skew is the
 spread of that range.
 
 ==================================  ============  ============  ============
-figure (run ``rel-8``)              SS            TT            FF
+figure (run ``rel-9``)              SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                205.3-342.0   151.1-265.8   120.5-223.7
-``core_clk`` spread                 136.7         114.7         103.2
-``core_clk`` mean register arrival  260.1         197.1         161.9
-``fabric_clk`` latency              56.8-70.4     43.3-54.1     35.5-44.7
-``fabric_clk`` spread               13.6          10.8          9.2
-``fabric_clk`` mean arrival         63.6          48.6          40.0
-setup WNS                           +2.1          +159.7        +234.9
-hold WNS                            +24.6         +15.1         +2.4
+``core_clk`` latency                209.7-362.0   155.1-279.7   124.3-234.5
+``core_clk`` spread                 152.3         124.6         110.2
+``core_clk`` mean register arrival  267.3         204.1         168.9
+``fabric_clk`` latency              56.4-71.5     42.8-54.7     35.0-45.2
+``fabric_clk`` spread               15.1          11.9          10.3
+``fabric_clk`` mean arrival         63.9          48.7          40.1
+setup WNS                           +2.1          +154.6        +232.9
+hold WNS                            +20.9         +14.9         +3.0
 ==================================  ============  ============  ============
 
 All times are in ps. Port budgets count from the mean register arrival, so
@@ -198,8 +198,9 @@ a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
 300 ps to the latest sink), and the run is not signed off, so balance the
 top against the views of a signed-off run, not against these figures.
-(Run close-4's views, the previous ones, on close-1's placement, read
-211.5-345.0 ps at SS, and 268.4 ps of mean register arrival.)
+(Run rel-8's views read 205.3-342.0 ps at SS and 260.1 ps of mean
+register arrival; run close-4's, on close-1's placement, 211.5-345.0 ps and
+268.4 ps.)
 
 M7 keep-out and power feed
 --------------------------
@@ -234,21 +235,21 @@ does not hold.
 Power and drop
 --------------
 
-The figures come from the sign-off run of ``rel-8``, at TT, with the
+The figures come from the sign-off run of ``rel-9``, at TT, with the
 activity of the bench's sustained workload frame (60,175 ns), and its
 static drop from the bumps' feed points. The SRAMs have a typical view
 only, so their share is an estimate.
 
 =========================  ==================
-figure (run ``rel-8``)     value
+figure (run ``rel-9``)     value
 =========================  ==================
 total power                102.9 mW
 SRAMs                      79.6 mW
-combinational logic        13.9 mW
+combinational logic        14.0 mW
 registers                  5.6 mW
 clock network              3.7 mW
 leakage                    2.0 mW
-static drop, VDD           1.71% (12.0 mV)
+static drop, VDD           1.71% (11.9 mV)
 static drop, VSS           1.97% (13.8 mV)
 =========================  ==================
 
@@ -303,14 +304,13 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off as a whole. Run ``rel-8``'s sign-off run
+* The tile is not signed off as a whole. Run ``rel-9``'s sign-off run
   gives SIGNOFF PASS for the base, but the tile's own ``check-clocks``
-  fails on the ``core_clk`` tree, and the ECO revision has no sign-off on
-  this base.
+  fails on the ``core_clk`` tree.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision's views come from run eco-6, built on run close-2's
   base (one router short, two long lane nets over the slew limit), not on
-  rel-8's.
+  rel-9's.
 * The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.
