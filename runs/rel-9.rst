@@ -88,4 +88,18 @@ Views
 -----
 
 ``make views`` ran on the base's final database in the clone after the
-base's sign-off run, beside the ECO revision's route.
+base's sign-off run, beside the ECO revision's route (06:39 to 06:48), and
+wrote every view: GDS, LEF, netlist, the pin order (equal to
+``constraints/malabo_ftr_pins.tsv``), SPEF for SS, TT and FF, Liberty for
+each corner in a session of its own, and the SDC of both modes. The timing
+sessions read:
+
+==================================  ============  ============  ============
+figure                              SS            TT            FF
+==================================  ============  ============  ============
+``core_clk`` latency, rise (ps)     209.7-362.0   155.1-279.7   124.3-234.5
+``core_clk`` mean register arrival  267.3         204.1         168.9
+``fabric_clk`` latency, rise (ps)   56.4-71.5     42.8-54.7     35.0-45.2
+setup WNS (ps)                      +2.1          +154.6        +232.9
+hold WNS (ps)                       +20.9         +14.9         +3.0
+==================================  ============  ============  ============
