@@ -103,3 +103,39 @@ figure                              SS            TT            FF
 setup WNS (ps)                      +2.1          +154.6        +232.9
 hold WNS (ps)                       +20.9         +14.9         +3.0
 ==================================  ============  ============  ============
+
+ECO half
+--------
+
+The patched RTL's synthesis ran beside the base's flow. The ECO edit ran
+on the base's final database beside the base's sign-off run (05:56 to
+05:59): 97 changed endpoints moved onto their new cones, 13 dead gates
+swept, the enable's 96 loads behind 4 fanout buffers, 147 cells added, 13
+removed and 1 moved (148 added or moved, against the goal of 300), 6
+drivers sized up for slew on the placement estimate, no hold buffer; the
+three new flops joined chains 4, 2 and 2 beside their neighbours; 1,143
+nets whose wires cross the new, moved or sized cells, 1,418 nets in all,
+lost their wires. Setup at SS on placement estimates read -17.0 ps before
+the edit and -50.2 ps after it, on the base path from
+``u_core_reset.pipeline_q[1]`` to the enable of the coefficient store's
+staging clock gate; hold at FF +10.0 ps before and after.
+
+The ECO route waited for the route lock until the base's sign-off run
+ended (06:38) and routed 1,456 nets without wires in 28 minutes. It met
+no ``DRT-1231`` this time, and converged, unlike run eco-8's on rel-6's
+base:
+
+.. code-block:: text
+
+   17670 1824 1026 188 65 48 48 12 11 11 10 10 5 4 4 4 3 3 3 3 3
+
+Three shorts stayed, all base nets of lane 0 near (121, 62) um, on M4 and
+M2. The route fix then probed the extracted route: 22 pins over 310.4 ps
+at SS (worst 484.0 ps), 4 at TT (440.7 ps), 2 at FF (420.8 ps), on the nets
+of 4 drivers. It sized up ``zero_write`` (SDFHx3 to SDFHx4),
+``eco_buffer_1`` (BUFx5 to BUFx6f) and ``eco_cell_115`` (INVx1 to INVx2),
+and left ``eco_cell_116``: an ``XNOR2x2``, the largest XNOR2, that settled
+at x = 50 um beside its inputs from the sequencer and drives one load, a
+new flop at x = 146 um, 96 um away. It dropped the wires of 155 nets (the
+49 that cross the resized cells, the 6 marked nets and 92 within 0.2 um
+of a marker) and routed them again:
