@@ -139,3 +139,27 @@ at x = 50 um beside its inputs from the sequencer and drives one load, a
 new flop at x = 146 um, 96 um away. It dropped the wires of 155 nets (the
 49 that cross the resized cells, the 6 marked nets and 92 within 0.2 um
 of a marker) and routed them again:
+
+.. code-block:: text
+
+   3933 510 295 146 118 103 78 38 19 19 18 18 11 11 8 7 3 3 3 3 3
+
+Three shorts were left, again in lane 0's densest area, two of them other
+nets than the ECO route's: ``g_lane[0].u_lane/net11037`` to ``_20515_``
+on M2 at (123.03, 63.29) um, ``_18566_`` to ``net13991`` on M2 at
+(122.28, 62.17) um, and ``_17684_`` to ``VSS`` on M3 at (122.98, 63.16)
+um, the spot of run close-2's M3 short to VSS under the M9 VSS strap's
+via stacks. The ECO's zeroing AND gates settle between the lanes and the
+write crossbar, ten of them within 12 um of that spot
+(``eco_cell_86`` at (125.0, 61.8) um, ``eco_cell_67`` at (122.3, 66.7)
+um), so nets of lane 0's densest windows lose their wires and are routed
+again there. The route fix's route took 42 minutes (07:10 to 07:52). The
+repair swapped 80 flavours (4 for slew, 8 for hold, 45 for setup) and
+left 2 pins over the slew limit by its own count; final and GDS were
+written at 07:57.
+
+The revision's own checks: ``check-eco-final`` (79 of 79 items),
+``check-eco-scan-shift`` (SCAN SHIFT PASS, 8 chains) and
+``check-eco-x-reset`` (X RESET PASS) pass; ``check-eco-clocks`` fails as
+the base's does (the revision keeps the base's tree: 101.7 ps of skew at
+SS).
