@@ -93,6 +93,8 @@ rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0      
 rel-8     0c551b9, clean        sign-off, PASS [34]_         +2.1      0.0         +2.4       0         0      9,412.1
 eco-8     54a2313, rel-6        ECO route fix, lost [35]_    -11.9     --          +4.9       --        483    --
 ci-16     07b1aef, clean        scan [5]_                    --        --          --         --        --     --
+rel-9     05630a1, clean        sign-off, PASS [36]_         +2.1      0.0         +3.0       0         0      9,444.6
+rel-9e    05630a1, clean        ECO sign-off, FAIL [37]_     +2.2      --          -9.2       --        3      9,457.6
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -178,6 +180,12 @@ ci-16     07b1aef, clean        scan [5]_                    --        --       
 .. [35] the ECO stage by stage on rel-6's base with later route scripts;
    slack at the edit on placement estimates; markers after the route fix's
    seventh round, when the machine stopped
+.. [36] one make signoff from a clean clone with --record, on a machine
+   that had replaced rel-8's: SIGNOFF PASS for the base, 29 passed;
+   check-clocks fails (pending clock_skew)
+.. [37] the ECO half of the same make signoff: SIGNOFF FAIL, 25 passed;
+   three router shorts, hold at FF and clock slew on one rerouted leaf,
+   slew on the enable's trunk
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -333,4 +341,12 @@ eco-8     the ECO route alone stalls at 10,092 markers against the
           with its machine
 ci-16     the CI's steps pass from a fresh clone with an empty HOME,
           25 min 3 s beside rel-9's synthesis and placement
+rel-9     make signoff from a clean clone on a new machine: the base's
+          SIGNOFF PASS, 29 passed, the lock included; the results differ
+          from rel-8's from the global route on; skew 101.7 ps at SS
+rel-9e    the ECO half of rel-9: its route converges to 3 markers
+          (eco-8 stalled at 10,092), the route fix leaves 3 others at
+          lane 0's hot spot; sign-off fails on those shorts, on one
+          clock leaf that the new flop joined (hold -9.2 ps at FF, clock
+          slew 74.5 ps) and on the enable trunk's slew
 ========  ==========================================================

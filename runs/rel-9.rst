@@ -163,3 +163,53 @@ The revision's own checks: ``check-eco-final`` (79 of 79 items),
 ``check-eco-x-reset`` (X RESET PASS) pass; ``check-eco-clocks`` fails as
 the base's does (the revision keeps the base's tree: 101.7 ps of skew at
 SS).
+
+The revision's sign-off run (``signoff run signoff/malabo_ftr_eco.toml -j
+8 --record``, 08:04 to 08:33):
+
+**SIGNOFF FAIL malabo_ftr_eco: 25 passed; failed: slack, clocks; open:
+routing, lvs, electrical; not applicable: antenna, rebuilt, levels,
+record.** ``frozen`` (10 of 10), ``goals`` (148 cells added or moved, at
+most 300), ``drc``, ``ir``, ``gatesim``, ``equiv``, ``bench``,
+``coverage`` and ``mutants`` on the patched RTL pass.
+
+=====================================  =====================================
+figure                                 value
+=====================================  =====================================
+setup, func, SS / TT / FF              +2.2 / +155.2 / +233.2 ps
+hold, func, SS / TT / FF               +20.9 / +9.3 / -9.2 ps
+setup, shift, SS                       +319.6 ps
+router violations, DRC violations      3, 0
+electrical                             2 pins over 320 ps at each corner:
+                                       ``eco_buffer_0/A`` 456.9 ps and
+                                       ``eco_buffer_1/A`` 408.7 ps at SS
+clock slew                             74.5 ps at TT on 10 pins of
+                                       ``clknet_leaf_54_core_clk``
+static drop, VDD / VSS                 1.71% / 1.97%
+power at TT                            103.0 mW
+cells, cell area, utilisation          76,118, 9,457.6 um2, 55.5%
+wire length, vias                      875,874 um, 991,512
+mutants, control mutants               100%, 95%
+=====================================  =====================================
+
+Causes, as read from the reports and the database:
+
+* The hold miss (-9.2 ps at FF, 3 endpoints, from
+  ``u_register_bridge.u_request_sync.stage1_q`` to ``request_seen``) and
+  the clock slew (74.5 ps at TT, worst ``u_register_bridge.acknowledge_q``)
+  are on one clock leaf, ``clknet_leaf_54_core_clk``: the new flop
+  ``u_sequencer/frame_zero_modes`` joined it, so the ECO dropped its wires
+  and routed it again. Its driver stands at (106.7, 35.6) um and its
+  register bridge sinks about 30 um south; the base's worst clock slew is
+  39.1 ps.
+* The slew misses lie on the zeroing enable's trunk ``eco_net_0``, from
+  the new ``zero_write`` flop at x = 146 um to its four fanout buffers
+  between x = 33 and 150 um. The route fix sized the flop to SDFHx4, its
+  largest size, and the trunk has no repeater.
+* The shorts are described above. ``eco_cell_116``'s net, which the route
+  fix had left at 484 ps, came under the limit after the repair's flavour
+  swaps.
+
+So ``make signoff`` ended "failed revisions: eco base": the base's only
+failed step is ``check-clocks``, the revision's are ``check-eco-clocks``
+and its sign-off run. The whole target took 4 h 46 min (03:47 to 08:33).
