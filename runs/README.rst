@@ -95,6 +95,7 @@ eco-8     54a2313, rel-6        ECO route fix, lost [35]_    -11.9     --       
 ci-16     07b1aef, clean        scan [5]_                    --        --          --         --        --     --
 rel-9     05630a1, clean        sign-off, PASS [36]_         +2.1      0.0         +3.0       0         0      9,444.6
 rel-9e    05630a1, clean        ECO sign-off, FAIL [37]_     +2.2      --          -9.2       --        3      9,457.6
+eco-9     29e054d + route fix   ECO route fix, killed        --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -349,4 +350,7 @@ rel-9e    the ECO half of rel-9: its route converges to 3 markers
           lane 0's hot spot; sign-off fails on those shorts, on one
           clock leaf that the new flop joined (hold -9.2 ps at FF, clock
           slew 74.5 ps) and on the enable trunk's slew
+eco-9     a repeater for a single load behind a driver without a larger
+          size, on a copy of rel-9's ECO route: placed as meant, its
+          route killed for memory beside rel-9's ECO sign-off; not kept
 ========  ==========================================================
