@@ -95,7 +95,7 @@ eco-8     54a2313, rel-6        ECO route fix, lost [35]_    -11.9     --       
 ci-16     07b1aef, clean        scan [5]_                    --        --          --         --        --     --
 rel-9     05630a1, clean        sign-off, PASS [36]_         +2.1      0.0         +3.0       0         0      9,444.6
 rel-9e    05630a1, clean        ECO sign-off, FAIL [37]_     +2.2      --          -9.2       --        3      9,457.6
-eco-9     29e054d + route fix   ECO route fix, killed        --        --          --         --        --     --
+eco-9     5a8eb23 + route fix   ECO route fix, killed        --        --          --         --        --     --
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis

@@ -7,7 +7,7 @@ probe, since the stage sizes up or splits only. This run tried a change
 of ``flow/route_fix.tcl`` that puts one ``BUFx12f`` halfway along the wire
 of such a net (a single load behind a driver without a larger size), on a
 copy of rel-9's ECO route (``12_route_raw.odb``, its guides and marker
-report) in a scratch clone of commit 29e054d with the changed script, run
+report) in a scratch clone of commit 5a8eb23 with the changed script, run
 stage by stage by a shell script, not by make.
 
 The edit did what was meant: it sized the same three drivers as rel-9's
