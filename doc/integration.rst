@@ -17,8 +17,8 @@ capacitance pass at every corner. Its own clock check still fails (see
 Open items). Run ``rel-8``, the same base flow on the machine before, gave
 SIGNOFF PASS too, with a different tree (its figures are given where they
 differ). The ECO
-revision's views come from run ``eco-6``, on run close-2's base (see Open
-items).
+revision's views come from the same run, built on rel-9's base; that
+revision is not signed off (see Open items).
 
 Views
 -----
@@ -293,7 +293,22 @@ macros, power grid, pins and clock tree unchanged, so the outline, pins,
 keep-outs and feed points above hold for both. Its views are made with
 ``make views VIEW_DB=build/malabo_ftr_eco`` (and ``VIEW_DESIGN`` if its top
 cell is renamed), and its own timing models and insertion delays replace
-those above.
+those above. The views of run ``rel-9``'s ECO revision read, rising edges,
+in ps:
+
+==================================  ============  ============  ============
+figure (run ``rel-9``, ECO)         SS            TT            FF
+==================================  ============  ============  ============
+``core_clk`` latency                209.7-378.6   155.1-295.9   124.4-251.2
+``core_clk`` mean register arrival  267.5         204.2         169.1
+``fabric_clk`` latency              56.6-71.7     42.9-54.8     35.1-45.3
+setup WNS                           +2.2          +155.2        +233.2
+hold WNS                            +20.9         +9.3          -9.2
+==================================  ============  ============  ============
+
+The latest ``core_clk`` sink comes 16.6 ps later than the base's at SS,
+on the clock leaf that the new flop joined, and hold misses by 9.2 ps at
+FF inside the register bridge (see Open items).
 
 You can tell the revisions apart by software. Write ``CONTROL`` with bit 1
 set and bit 0 (``HOLD``) as you want it, then read it back. The base reads
@@ -309,8 +324,10 @@ Open items
   fails on the ``core_clk`` tree.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
-* The ECO revision's views come from run eco-6, built on run close-2's
-  base (one router short, two long lane nets over the slew limit), not on
-  rel-9's.
+* The ECO revision is not signed off. Run ``rel-9``'s sign-off run of
+  the revision gives SIGNOFF FAIL: three router shorts in lane 0, hold at
+  FF (-9.2 ps) and clock slew (74.5 ps at TT) on the clock leaf that the
+  new flop joined, and slew on two pins of the zeroing enable's trunk.
+  Its views carry that hold miss.
 * The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.
