@@ -215,7 +215,7 @@ failed step is ``check-clocks``, the revision's are ``check-eco-clocks``
 and its sign-off run. The whole target took 4 h 46 min (03:47 to 08:33).
 
 ``make views VIEW_DB=build/malabo_ftr_eco`` then ran in the clone on the
-revision's final database (08:34 to 08:45), beside the two release runs,
+revision's final database (08:34 to 08:40), beside the two release runs,
 and wrote every view; the pin order equals the base's. Its timing
 sessions read ``core_clk`` 209.7-378.6 ps at SS (the latest sink 16.6 ps
 later than the base's), setup +2.2 / +155.2 / +233.2 ps and hold +20.9 /
