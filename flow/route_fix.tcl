@@ -11,11 +11,10 @@
 #          list the nets near or over the slew limit at each sign-off
 #          corner, one session a corner
 #   edit   split the loads of each such net behind new buffers where it has
-#          many loads or its driver no larger size (a single load gets one
-#          buffer halfway along its wire), else size the driver up one
-#          step; legalize the new and resized cells with every other cell
-#          locked, drop the wires of their nets and of the signal nets that
-#          the markers name, route those nets globally again
+#          many loads or its driver no larger size, else size the driver up
+#          one step; legalize the new and resized cells with every other
+#          cell locked, drop the wires of their nets and of the signal nets
+#          that the markers name, route those nets globally again
 #   route  route the nets without wires, every other net keeping its
 #          wires, the marked nets in grown guides
 # A route without markers and without slew misses is copied as it is. The
@@ -306,9 +305,7 @@ proc halve_loads {loads limit} {
                 [halve_loads [lrange $sorted $half end] $limit]]
 }
 set split_count 0
-# With midway set, the one group's buffer stands halfway between the driver
-# and the loads' centre, as a repeater on a long wire
-proc split_net {net driver_inst {midway 0}} {
+proc split_net {net driver_inst} {
     global route_fix_split_loads route_fix_split_buffer split_count
     set block [ord::get_db_block]
     set loads {}
@@ -353,23 +350,6 @@ proc split_net {net driver_inst {midway 0}} {
         }
         set cx [expr {$sum_x / [llength $group]}]
         set cy [expr {$sum_y / [llength $group]}]
-        if {$midway} {
-            set driver_pin ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm getInst] eq $driver_inst && [$iterm isOutputSignal]} {
-                    set driver_pin $iterm
-                }
-            }
-            if {$driver_pin eq ""} {
-                error "no output pin of [$driver_inst getName] on [$net getName]"
-            }
-            lassign [$driver_pin getAvgXY] ok dx dy
-            if {!$ok} {
-                error "no location for the driver [$driver_inst getName]"
-            }
-            set cx [expr {($cx + $dx) / 2}]
-            set cy [expr {($cy + $dy) / 2}]
-        }
         $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         foreach iterm [$buffer getITerms] {
@@ -386,7 +366,7 @@ proc split_net {net driver_inst {midway 0}} {
         lappend new_insts $buffer
         lappend new_nets $net_name
     }
-    puts "Split [$net getName]: [llength $loads] loads in [llength $groups] groups of [join [lmap g $groups {llength $g}] /], behind [$master getName][expr {$midway ? " halfway from the driver" : ""}]"
+    puts "Split [$net getName]: [llength $loads] loads in [llength $groups] groups of [join [lmap g $groups {llength $g}] /], behind [$master getName]"
     return [list $new_insts $new_nets]
 }
 
@@ -412,17 +392,17 @@ foreach entry $slew_drivers {
     set old [[$inst getMaster] getName]
     set new [next_size $old]
     set load_count [expr {[llength [$net getITerms]] - 1}]
-    # A single load behind a driver without a larger size gets one buffer
-    # halfway along the wire: in run rel-9's ECO revision, eco_cell_116
-    # (XNOR2x2, the largest XNOR2) stood 96 um from its one load and read
-    # 484 ps at SS on the extracted route, and the stage had left it.
-    if {$load_count > $route_fix_split_loads || ($new eq "" && $load_count >= 1)} {
-        lassign [split_net $net $inst [expr {$load_count == 1}]] new_insts new_nets
+    if {$load_count > $route_fix_split_loads || ($new eq "" && $load_count >= 2)} {
+        lassign [split_net $net $inst] new_insts new_nets
         lappend resized {*}$new_insts
         dict set touched [$net getName] 1
         foreach name $new_nets {
             dict set touched $name 1
         }
+        continue
+    }
+    if {$new eq ""} {
+        puts "No larger size of $old for $cell_name and one load; its slew miss stays"
         continue
     }
     if {![$inst swapMaster [$db findMaster $new]]} {
