@@ -220,3 +220,17 @@ and wrote every view; the pin order equals the base's. Its timing
 sessions read ``core_clk`` 209.7-378.6 ps at SS (the latest sink 16.6 ps
 later than the base's), setup +2.2 / +155.2 / +233.2 ps and hold +20.9 /
 +9.3 / -9.2 ps at SS / TT / FF.
+
+Release runs
+------------
+
+``signoff run --release`` ran in the clone on both revisions' databases,
+side by side at 6 cores each (08:34 to 09:09), each with its own
+``--out``:
+
+* base: **SIGNOFF PASS malabo_ftr: 30 passed** (the record: 21 of 21
+  figures equal to those of ``runs/signoff.csv``); not applicable:
+  frozen, antenna, rebuilt, levels.
+* ECO revision: **SIGNOFF FAIL malabo_ftr_eco: 26 passed; failed:
+  routing, lvs, slack, clocks, electrical**, the items that the plain run
+  had left open or failed; not applicable: antenna, rebuilt, levels.
