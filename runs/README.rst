@@ -96,6 +96,8 @@ ci-16     07b1aef, clean        scan [5]_                    --        --       
 rel-9     05630a1, clean        sign-off, PASS [36]_         +2.1      0.0         +3.0       0         0      9,444.6
 rel-9e    05630a1, clean        ECO sign-off, FAIL [37]_     +2.2      --          -9.2       --        3      9,457.6
 eco-9     5a8eb23 + route fix   ECO route fix, killed        --        --          --         --        --     --
+rel-r9    05630a1, rel-9        release sign-off [38]_       +2.1      0.0         +3.0       0         0      9,444.6
+rel-r9e   05630a1, rel-9e       release sign-off [38]_       +2.2      --          -9.2       --        3      9,457.6
 ========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
 
 .. [1] after synthesis
@@ -187,6 +189,8 @@ eco-9     5a8eb23 + route fix   ECO route fix, killed        --        --       
 .. [37] the ECO half of the same make signoff: SIGNOFF FAIL, 25 passed;
    three router shorts, hold at FF and clock slew on one rerouted leaf,
    slew on the enable's trunk
+.. [38] signoff run --release on rel-9's databases: base SIGNOFF PASS, 30
+   passed; ECO revision SIGNOFF FAIL, 26 passed
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -353,4 +357,8 @@ rel-9e    the ECO half of rel-9: its route converges to 3 markers
 eco-9     a repeater for a single load behind a driver without a larger
           size, on a copy of rel-9's ECO route: placed as meant, its
           route killed for memory beside rel-9's ECO sign-off; not kept
+rel-r9    the release bars on rel-9's base: SIGNOFF PASS, 30 passed,
+          its record equal to runs/signoff.csv
+rel-r9e   the release bars on rel-9's ECO revision: SIGNOFF FAIL, 26
+          passed; routing, lvs, slack, clocks and electrical fail
 ========  ==========================================================
