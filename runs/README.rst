@@ -9,96 +9,96 @@ route guides, and no run has been detailed-routed, so there is no DRC figure.
 Cell area counts standard cells without taps. A record of each run that
 decided something is beside this file.
 
-========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
-run       commit                stage reached                WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    cell area (um2)
-========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
-place-1   9fcd144               global placement, stopped    --        --          --         --        --     8,294.9 [1]_
-place-2   1808bea, work tree    detailed placement, failed   -236.3    --          --         --        --     --
-place-3   1808bea, work tree    detailed placement, failed   --        --          --         --        --     --
-place-4   1808bea, work tree    drop estimate, failed        -268.2    -349,603.7  8.8        --        --     --
-place-5   dbc3c41, work tree    complete                     --        --          --         --        --     --
-place-6   dbc3c41, work tree    complete                     -18.1     -22.9       7.6        --        --     8,575.7
-place-7   1b5c068, clean        complete                     -35.9     -298.4      7.4        --        --     8,622.2
-scan-1    8efa93f, work tree    scan                         --        --          --         --        --     --
-cts-1     8efa93f, work tree    clock tree [2]_              -44.0     -620.4      -26.8      --        --     --
-cts-2     8efa93f, work tree    clock tree                   -22.2     -142.1      -62.7      --        --     --
-cts-3     8efa93f, work tree    clock tree                   -0.4      -0.4        10.0       --        --     9,741.5
-route-1   8efa93f, work tree    global route, failed         --        --          --         --        --     --
-grid-1    8efa93f, clean        complete [3]_                4.6       0.0         7.5        --        --     8,643.6
-grid-2    8efa93f, work tree    complete [3]_                4.6       0.0         7.5        --        --     8,643.6
-route-2   8efa93f, work tree    global route, stopped [4]_   -0.7      -1.0        10.0       --        --     9,887.4
-route-3   8efa93f, work tree    global route                 -588.9    -84,895.2   -36.1      163,648   --     9,887.4
-route-4   8efa93f, work tree    global route [6]_            -999.2    -236,270.7  -98.5      7,402     --     9,887.4
-ci-2      c3a5c55, clean        scan [5]_                    -35.9     -298.4      7.4        --        --     8,622.2
-route-5   570fe6a, clean        global route, stopped [7]_   -390.7    -124,663.9  -48.4      12,823    --     9,925.2
-route-6   22c6222, clean        global route, stopped [7]_   -495.2    -201,114.8  -102.4     6,674     --     9,887.4
-route-7   ff012a0, work tree    global route, stopped [8]_   -169.4    --          --         --        --     --
-floor-1   22c6222, work tree    global route, stopped [7]_   -215.0    -98,280.4   -49.0      20,364    --     10,010.1
-floor-2   3883fae, work tree    global route, stopped [7]_   -234.7    -28,684.7   -93.2      9,161     --     --
-floor-3   3883fae, work tree    global route, stopped [7]_   -446.5    -197,445.8  -94.4      2,733     --     --
-ci-3      0cae800, clean        scan [5]_                    --        --          --         --        --     --
-pass-1    0319eaa, clean        sign-off [9]_                -126.8    --          -6.4       5,962     9,142  10,011.2
-floor-4A  0b0b2d6, work tree    global route, stopped [7]_   -589.6    -238,754.8  -70.3      6,955     --     --
-floor-4B  0b0b2d6, work tree    global route, stopped [7]_   -334.6    -208,795.4  -36.0      20,035    --     --
-floor-4C  0b0b2d6, work tree    global route, stopped [7]_   --        --          --         33,827    --     --
-floor-4K  0b0b2d6, work tree    global route, stopped [7]_   -695.4    -393,705.8  -45.2      2,360     --     --
-floor-4L  0b0b2d6, work tree    global route, stopped [7]_   -270.2    -150,988.8  -50.9      789       --     --
-cts-4     0b0b2d6, work tree    clock tree [2]_              -1.8      --          10.0       --        --     --
-eco-1     pass-1 database       global route [10]_           -2.1      --          10.0       --        --     10,024.1
-ci-4      0b0b2d6, work tree    scan [5]_                    --        --          --         --        --     --
-rel-1     4af9ad6, clean        detailed route, stopped      -421.0    -212,281.3  -40.0      928       --     9,484.7
-ci-5      4af9ad6, clean        scan [5]_                    --        --          --         --        --     --
-floor-5   768d03a, work tree    global route, stopped [7]_   -539.2    --          -70.8      1,606     --     --
-ci-6      4547073, clean        scan [5]_                    --        --          --         --        --     --
-route-8   4547073, clean        global route, stopped [7]_   -384.5    --          -51.5      904       --     --
-place-8E  0a0a190, work tree    global route, stopped [7]_   -21.0     -300.5      -10.5      0         --     --
-cts-5     0a0a190, work tree    global route, stopped [7]_   -440.8    -297,357.1  -51.5      900       --     9,399.9
-ci-8      788bd47, clean        scan [5]_                    --        --          --         --        --     --
-rel-2     d39f613, clean        detailed route [11]_         -8.0      -8.0        10.2       0         --     9,151.7
-eco-2     rel-2 database        global route [10]_           -0.3      --          10.0       --        --     --
-ci-9      3441f54, clean        scan [5]_                    --        --          --         --        --     --
-rel-3     ce96441, clean        sign-off [12]_               -140.6    -45,212.2   -2.3       0         12,310 9,153.7
-eco-3     rel-3 database        ECO GDS [13]_                -0.3      --          10.0       --        19,339 --
-ci-10     bfe5b4f, clean        scan [5]_                    --        --          --         --        --     --
-rel-4     2474522 to d0c4090    sign-off [14]_               met       met         -3.6       0         46     9,178.4
-eco-4     rel-4 database        sign-off [13]_               -195.7    --          -3.6       --        5,940  --
-grid-3    11d8282, scratch      power grid [15]_             --        --          --         --        --     --
-cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,184.9
-repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46     9,178.4
-gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --     9,187.5
-ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --     --
-rel-5     bbea734 to 335c11a    sign-off [18]_               met       met         -14.5      0         0      9,132.0
-hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0      --
-eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --     --
-fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0         10.2       0         --     9,333.7
-ci-12     3a58b98, clean        scan [5]_                    --        --          --         --        --     --
-close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009      +2.4       0         1      9,217.2
-close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0         +2.4       --        1      9,217.3
-fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        --     --
-close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --          --         --        --     --
-fix-4     38ef7fb, scratch      route fix [23]_              --        --          --         --        23     --
-ci-13     6c7089a, clean        scan [5]_                    --        --          --         --        --     --
-fix-5     7b9e58d work tree     route fix [25]_              --        --          --         --        6      --
-fix-6     7b9e58d, scratch      route fix [23]_              --        --          --         --        5      --
-close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0         +2.4       --        5      9,222.9
-gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7      +10.4      --        --     9,217.2
-eco-6     6c7089a to 4955ac6    ECO sign-off [28]_           +2.1      0.0         +3.1       --        3      9,230.1
-rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0         +2.4       --        5      9,222.9
-ci-14     add05f0, clean        scan [5]_                    --        --          --         --        --     --
-clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --          --         --        224    --
-eco-7     9893193, close-4      ECO route fix, stopped [31]_ -22.8     --          10.1       --        5      --
-pd-1      9893193 + branch      route fix [32]_              +0.2      0.0         +9.9       0         --     9,404.3
-ci-15     1598d1b, clean        scan [5]_                    --        --          --         --        --     --
-rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0         +2.4       0         0      9,412.1
-rel-8     0c551b9, clean        sign-off, PASS [34]_         +2.1      0.0         +2.4       0         0      9,412.1
-eco-8     54a2313, rel-6        ECO route fix, lost [35]_    -11.9     --          +4.9       --        483    --
-ci-16     07b1aef, clean        scan [5]_                    --        --          --         --        --     --
-rel-9     05630a1, clean        sign-off, PASS [36]_         +2.1      0.0         +3.0       0         0      9,444.6
-rel-9e    05630a1, clean        ECO sign-off, FAIL [37]_     +2.2      --          -9.2       --        3      9,457.6
-eco-9     5a8eb23 + route fix   ECO route fix, killed        --        --          --         --        --     --
-rel-r9    05630a1, rel-9        release sign-off [38]_       +2.1      0.0         +3.0       0         0      9,444.6
-rel-r9e   05630a1, rel-9e       release sign-off [38]_       +2.2      --          -9.2       --        3      9,457.6
-========  ====================  ===========================  ========  ==========  =========  ========  =====  ==============
+========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
+run       commit                stage reached                WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     cell area (um2)
+========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
+place-1   9fcd144               global placement, stopped    --        --          --         --        --      8,294.9 [1]_
+place-2   1808bea, work tree    detailed placement, failed   -236.3    --          --         --        --      --
+place-3   1808bea, work tree    detailed placement, failed   --        --          --         --        --      --
+place-4   1808bea, work tree    drop estimate, failed        -268.2    -349,603.7  8.8        --        --      --
+place-5   dbc3c41, work tree    complete                     --        --          --         --        --      --
+place-6   dbc3c41, work tree    complete                     -18.1     -22.9       7.6        --        --      8,575.7
+place-7   1b5c068, clean        complete                     -35.9     -298.4      7.4        --        --      8,622.2
+scan-1    8efa93f, work tree    scan                         --        --          --         --        --      --
+cts-1     8efa93f, work tree    clock tree [2]_              -44.0     -620.4      -26.8      --        --      --
+cts-2     8efa93f, work tree    clock tree                   -22.2     -142.1      -62.7      --        --      --
+cts-3     8efa93f, work tree    clock tree                   -0.4      -0.4        10.0       --        --      9,741.5
+route-1   8efa93f, work tree    global route, failed         --        --          --         --        --      --
+grid-1    8efa93f, clean        complete [3]_                4.6       0.0         7.5        --        --      8,643.6
+grid-2    8efa93f, work tree    complete [3]_                4.6       0.0         7.5        --        --      8,643.6
+route-2   8efa93f, work tree    global route, stopped [4]_   -0.7      -1.0        10.0       --        --      9,887.4
+route-3   8efa93f, work tree    global route                 -588.9    -84,895.2   -36.1      163,648   --      9,887.4
+route-4   8efa93f, work tree    global route [6]_            -999.2    -236,270.7  -98.5      7,402     --      9,887.4
+ci-2      c3a5c55, clean        scan [5]_                    -35.9     -298.4      7.4        --        --      8,622.2
+route-5   570fe6a, clean        global route, stopped [7]_   -390.7    -124,663.9  -48.4      12,823    --      9,925.2
+route-6   22c6222, clean        global route, stopped [7]_   -495.2    -201,114.8  -102.4     6,674     --      9,887.4
+route-7   ff012a0, work tree    global route, stopped [8]_   -169.4    --          --         --        --      --
+floor-1   22c6222, work tree    global route, stopped [7]_   -215.0    -98,280.4   -49.0      20,364    --      10,010.1
+floor-2   3883fae, work tree    global route, stopped [7]_   -234.7    -28,684.7   -93.2      9,161     --      --
+floor-3   3883fae, work tree    global route, stopped [7]_   -446.5    -197,445.8  -94.4      2,733     --      --
+ci-3      0cae800, clean        scan [5]_                    --        --          --         --        --      --
+pass-1    0319eaa, clean        sign-off [9]_                -126.8    --          -6.4       5,962     9,142   10,011.2
+floor-4A  0b0b2d6, work tree    global route, stopped [7]_   -589.6    -238,754.8  -70.3      6,955     --      --
+floor-4B  0b0b2d6, work tree    global route, stopped [7]_   -334.6    -208,795.4  -36.0      20,035    --      --
+floor-4C  0b0b2d6, work tree    global route, stopped [7]_   --        --          --         33,827    --      --
+floor-4K  0b0b2d6, work tree    global route, stopped [7]_   -695.4    -393,705.8  -45.2      2,360     --      --
+floor-4L  0b0b2d6, work tree    global route, stopped [7]_   -270.2    -150,988.8  -50.9      789       --      --
+cts-4     0b0b2d6, work tree    clock tree [2]_              -1.8      --          10.0       --        --      --
+eco-1     pass-1 database       global route [10]_           -2.1      --          10.0       --        --      10,024.1
+ci-4      0b0b2d6, work tree    scan [5]_                    --        --          --         --        --      --
+rel-1     4af9ad6, clean        detailed route, stopped      -421.0    -212,281.3  -40.0      928       --      9,484.7
+ci-5      4af9ad6, clean        scan [5]_                    --        --          --         --        --      --
+floor-5   768d03a, work tree    global route, stopped [7]_   -539.2    --          -70.8      1,606     --      --
+ci-6      4547073, clean        scan [5]_                    --        --          --         --        --      --
+route-8   4547073, clean        global route, stopped [7]_   -384.5    --          -51.5      904       --      --
+place-8E  0a0a190, work tree    global route, stopped [7]_   -21.0     -300.5      -10.5      0         --      --
+cts-5     0a0a190, work tree    global route, stopped [7]_   -440.8    -297,357.1  -51.5      900       --      9,399.9
+ci-8      788bd47, clean        scan [5]_                    --        --          --         --        --      --
+rel-2     d39f613, clean        detailed route [11]_         -8.0      -8.0        10.2       0         --      9,151.7
+eco-2     rel-2 database        global route [10]_           -0.3      --          10.0       --        --      --
+ci-9      3441f54, clean        scan [5]_                    --        --          --         --        --      --
+rel-3     ce96441, clean        sign-off [12]_               -140.6    -45,212.2   -2.3       0         12,310  9,153.7
+eco-3     rel-3 database        ECO GDS [13]_                -0.3      --          10.0       --        19,339  --
+ci-10     bfe5b4f, clean        scan [5]_                    --        --          --         --        --      --
+rel-4     2474522 to d0c4090    sign-off [14]_               met       met         -3.6       0         46      9,178.4
+eco-4     rel-4 database        sign-off [13]_               -195.7    --          -3.6       --        5,940   --
+grid-3    11d8282, scratch      power grid [15]_             --        --          --         --        --      --
+cts-6     6c9cfa3, scratch      global route [16]_           +0.1      0.0         10.2       0         --      9,184.9
+repair-1  6c9cfa3, scratch      post-route repair [17]_      +0.6      0.0         2.5        --        46      9,178.4
+gr-1      bbea734, scratch      global route [16]_           +0.1      0.0         10.2       0         --      9,187.5
+ci-11     bbea734, clean        scan [5]_                    --        --          --         --        --      --
+rel-5     bbea734 to 335c11a    sign-off [18]_               met       met         -14.5      0         0       9,132.0
+hold-1    010224a, scratch      post-route repair [19]_      0.0       0.0         -10.3      --        0       --
+eco-5     rel-5 database        ECO, stopped [13]_           -22.3     --          10.1       --        --      --
+fanout-1  37f4132 + branch       global route [20]_           +0.1      0.0         10.2       0         --      9,333.7
+ci-12     3a58b98, clean        scan [5]_                    --        --          --         --        --      --
+close-1   37f4132, rel-5 tree   sign-off [21]_               -0.009    -0.009      +2.4       0         1       9,217.2
+close-2   fbae39b to 11e5d0c    sign-off [22]_               +2.0      0.0         +2.4       --        1       9,217.3
+fix-3     11e5d0c, scratch      route fix [23]_              --        --          --         --        --      --
+close-3   11e5d0c, fix-3 route  sign-off, stopped [24]_      --        --          --         --        --      --
+fix-4     38ef7fb, scratch      route fix [23]_              --        --          --         --        23      --
+ci-13     6c7089a, clean        scan [5]_                    --        --          --         --        --      --
+fix-5     7b9e58d work tree     route fix [25]_              --        --          --         --        6       --
+fix-6     7b9e58d, scratch      route fix [23]_              --        --          --         --        5       --
+close-4   7b9e58d, fix-6 route  sign-off [26]_               +2.1      0.0         +2.4       --        5       9,222.9
+gr-7      bc10070 + work tree   global route [27]_           -18.9     -110.7      +10.4      --        --      9,217.2
+eco-6     6c7089a to 4955ac6    ECO sign-off [28]_           +2.1      0.0         +3.1       --        3       9,230.1
+rel-b4    1e39771, close-4      release sign-off [29]_       +2.1      0.0         +2.4       --        5       9,222.9
+ci-14     add05f0, clean        scan [5]_                    --        --          --         --        --      --
+clear-1   e90b8ac, close-4      route fix, stopped [30]_     --        --          --         --        224     --
+eco-7     9893193, close-4      ECO route fix stopped [31]_  -22.8     --          10.1       --        5       --
+pd-1      9893193 + branch      route fix [32]_              +0.2      0.0         +9.9       0         --      9,404.3
+ci-15     1598d1b, clean        scan [5]_                    --        --          --         --        --      --
+rel-6     54a2313, clean        sign-off [33]_               +2.1      0.0         +2.4       0         0       9,412.1
+rel-8     0c551b9, clean        sign-off, PASS [34]_         +2.1      0.0         +2.4       0         0       9,412.1
+eco-8     54a2313, rel-6        ECO route fix, lost [35]_    -11.9     --          +4.9       --        483     --
+ci-16     07b1aef, clean        scan [5]_                    --        --          --         --        --      --
+rel-9     05630a1, clean        sign-off, PASS [36]_         +2.1      0.0         +3.0       0         0       9,444.6
+rel-9e    05630a1, clean        ECO sign-off, FAIL [37]_     +2.2      --          -9.2       --        3       9,457.6
+eco-9     5a8eb23 + route fix   ECO route fix, killed        --        --          --         --        --      --
+rel-r9    05630a1, rel-9        release sign-off [38]_       +2.1      0.0         +3.0       0         0       9,444.6
+rel-r9e   05630a1, rel-9e       release sign-off [38]_       +2.2      --          -9.2       --        3       9,457.6
+========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
 .. [2] on a placed database from another build of the same flow
