@@ -170,6 +170,8 @@ module malabo_ftr #(
   logic         row_last;
   logic         row_take;
   logic         frame_abort;
+  logic         frame_last_taken;
+  logic [15:0]  frame_last_age;
 
   slope_ingest u_slope_ingest (
     .clk(core_clk),
@@ -189,11 +191,12 @@ module malabo_ftr #(
     .row_last(row_last),
     .row_take(row_take),
     .framing_error(framing_error),
-    .frame_abort(frame_abort)
+    .frame_abort(frame_abort),
+    .frame_last_taken(frame_last_taken),
+    .frame_last_age(frame_last_age)
   );
 
   // Sequencer
-  logic             slope_last_accepted;
   logic             layer_last_accepted;
   logic             last_beat_sent;
   logic             command_valid;
@@ -226,7 +229,6 @@ module malabo_ftr #(
   logic             beat_last;
   logic             beat_ready;
 
-  assign slope_last_accepted = s_slope_tvalid && s_slope_tready && s_slope_tlast;
   assign layer_last_accepted = m_layer_tvalid && m_layer_tready && m_layer_tlast;
 
   sequencer #(
@@ -241,7 +243,8 @@ module malabo_ftr #(
     .frame_done(frame_done),
     .latency_valid(latency_valid),
     .latency_value(latency_value),
-    .slope_last_accepted(slope_last_accepted),
+    .frame_last_taken(frame_last_taken),
+    .frame_last_age(frame_last_age),
     .layer_last_accepted(layer_last_accepted),
     .last_beat_sent(last_beat_sent),
     .start_allowed(start_allowed),

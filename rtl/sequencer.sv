@@ -11,7 +11,8 @@ module sequencer #(
   output logic             frame_done,
   output logic             latency_valid,
   output logic [15:0]      latency_value,
-  input  logic             slope_last_accepted,
+  input  logic             frame_last_taken,
+  input  logic [15:0]      frame_last_age,
   input  logic             layer_last_accepted,
   input  logic             last_beat_sent,
   output logic             start_allowed,
@@ -561,26 +562,26 @@ module sequencer #(
     beat_last <= next_beat_last;
   end
 
-  // Frame done and latency, from the last slope beat to the last layer beat
-  // Register both stream events first, so the count keeps its value and the
-  // layer port's ready input reaches one flop only.
-  logic slope_last_q;
+  // Frame done and latency, from the last slope beat to the last layer beat.
+  // The count starts when the ingest takes a beat as a frame's beat 127,
+  // from the age that beat has had since its acceptance, so that a beat with
+  // tlast that the ingest drops starts nothing. The layer event is registered
+  // first, so the count keeps its value and the layer port's ready input
+  // reaches one flop only.
   logic layer_last_q;
   logic [15:0] latency_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slope_last_q <= 1'b0;
       layer_last_q <= 1'b0;
       latency_count <= 16'd0;
       latency_value <= 16'd0;
       latency_valid <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      slope_last_q <= slope_last_accepted;
       layer_last_q <= layer_last_accepted;
-      if (slope_last_q) begin
-        latency_count <= 16'd1;
+      if (frame_last_taken) begin
+        latency_count <= frame_last_age == 16'hffff ? 16'hffff : frame_last_age + 16'd1;
       end else if (latency_count != 16'hffff) begin
         latency_count <= latency_count + 16'd1;
       end

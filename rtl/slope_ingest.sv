@@ -24,7 +24,11 @@ module slope_ingest (
 
   // Frame errors
   output logic         framing_error,
-  output logic         frame_abort
+  output logic         frame_abort,
+
+  // The frame's beat 127 taken, and its cycles since acceptance
+  output logic         frame_last_taken,
+  output logic [15:0]  frame_last_age
 );
 
   logic         push;
@@ -36,6 +40,7 @@ module slope_ingest (
   logic         tready_q;
   logic [1:0]   entry_clock;
   logic [257:0] entry_word [2];
+  logic [15:0]  entry_age_q [2];
 
   logic         dropping_q;
   logic [6:0]   beat_q;
@@ -120,6 +125,25 @@ module slope_ingest (
       end
     end
   end
+
+  // Cycles since each entry's beat was accepted, 0 in the cycle after and
+  // stopping at 0xFFFF. The latency of a frame starts at the acceptance of the
+  // beat that is taken as its beat 127, which is only known at the head.
+  for (genvar i = 0; i < 2; i++) begin : g_age
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_age_q[i] <= 16'hffff;
+      end else if (push && write_pointer_q == 1'(i)) begin
+        entry_age_q[i] <= 16'd0;
+      end else if (entry_age_q[i] != 16'hffff) begin
+        entry_age_q[i] <= entry_age_q[i] + 16'd1;
+      end
+    end
+  end
+
+  // A taken head is a row; the row expected last is beat 127 with tlast
+  assign frame_last_taken = row_take && expect_last;
+  assign frame_last_age = entry_age_q[read_pointer_q];
 
   // Buffer pointers and valid flags
   always_comb begin

@@ -1149,6 +1149,25 @@ module malabo_ftr_tb;
     ahb_sync();
     wait_frames(done + 1);
     expect_counters();
+
+    // Beats with tlast that the ingest drops while a frame is in flight
+    // leave that frame's latency as it is.
+    for (int n = 0; n < 2; n++) begin
+      note(pick(n == 0, "lone tlast beat while a frame is in flight", "tuser and tlast beat while a frame is in flight"));
+      write_settings(1);
+      ahb_sync();
+      done = frames_completed;
+      tag = queue_frame(1);
+      wait_slope_beat(tag, 127);
+      repeat (1000) @(posedge core_clk);
+      if (frames_completed != done) fail("the frame ended before the dropped beat was sent");
+      push_beat(0, 5, n == 1, 1, frame_tag++, 0);
+      error_count_model++;
+      wait_frames(done + 1);
+      wait_idle();
+      expect_counters();
+      ahb_sync();
+    end
   endtask
 
   task automatic test_saturation();
