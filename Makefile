@@ -523,13 +523,20 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied
 eco-test-model:
 	python3 -m pytest -v tests/test_zero_modes.py
 
-eco-bench: eco-source
+# The revision's sign-off configuration includes the except list of its
+# [frozen] table, which the ECO's edit writes. Before any edit has run, an
+# empty list lets the configuration be read for the bench alone.
+$(ECO_BUILD)/frozen_except.toml:
+	@mkdir -p $(ECO_BUILD)
+	printf '# Written by make: no ECO edit has run, so nothing is excepted; flow/eco.tcl writes its list here\n[frozen]\nexcept = []\n' > $@
+
+eco-bench: eco-source $(ECO_BUILD)/frozen_except.toml
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco-bench
 
-eco-function: eco-source eco-test-model
+eco-function: eco-source eco-test-model $(ECO_BUILD)/frozen_except.toml
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco-function
 
-eco-validate:
+eco-validate: $(ECO_BUILD)/frozen_except.toml
 	signoff validate $(ECO_CONFIG)
 
 # ECO stages on the base's final database
@@ -599,13 +606,49 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 # The own checks on the revision's database
 # ECO_ODB can name an earlier stage of the revision while you work on it.
 ECO_ODB ?= $(ECO_BUILD)/final.odb
-ECO_OWN_CHECKS := check-eco-final check-eco-scan-shift check-eco-x-reset check-eco-clocks
+ECO_OWN_CHECKS := check-eco-final check-eco-grid check-eco-scan-shift check-eco-x-reset check-eco-clocks
 
-.PHONY: check-eco-final check-eco-scan-shift check-eco-scan-shift-fault check-eco-x-reset check-eco-clocks eco-own-checks
+.PHONY: check-eco-final check-eco-grid check-eco-grid-fault check-eco-scan-shift check-eco-scan-shift-fault check-eco-x-reset check-eco-clocks eco-own-checks
 
 check-eco-final:
 	CHECK_ODB=$(ECO_ODB) CHAIN_REPORT=$(ECO_BUILD)/reports/scan_chains.txt CHECK_FLOORPLAN=$(ECO_BASE_REPORTS)/floorplan.txt \
 		$(OPENROAD) scripts/check_floorplan.tcl
+
+# The power grid of the revision against the base's, every supply shape on
+# every layer: signoff's [frozen] layers compare all wires of a layer, and
+# the ECO routes signal wires anew on M1 to M7, where the grid also lies
+ECO_GRID := $(ECO_BUILD)/grid
+
+define eco_grid_compare
+	GRID_ODB=$(ECO_BASE) GRID_DUMP=$(ECO_GRID)/base.txt $(OPENROAD) scripts/dump_grid.tcl -log $(ECO_GRID)/base.log
+	GRID_ODB=$(1) GRID_DUMP=$(2) $(OPENROAD) scripts/dump_grid.tcl -log $(2:.txt=.log)
+	@tail -1 $(ECO_GRID)/base.txt | sed 's/^#/base:/'
+	@tail -1 $(2) | sed 's/^#/revision:/'
+endef
+
+check-eco-grid:
+	@mkdir -p $(ECO_GRID)
+	$(call eco_grid_compare,$(ECO_ODB),$(ECO_GRID)/revision.txt)
+	@if cmp -s $(ECO_GRID)/base.txt $(ECO_GRID)/revision.txt; then \
+		echo "check-eco-grid: the revision's supply shapes equal the base's"; \
+	else \
+		diff $(ECO_GRID)/base.txt $(ECO_GRID)/revision.txt | head -20; \
+		echo "check-eco-grid: FAIL, the revision's supply shapes differ from the base's"; exit 1; \
+	fi
+
+# Seen to fail: one M3 stripe piece added to VDD
+check-eco-grid-fault:
+	@mkdir -p $(ECO_GRID)
+	CHECK_ODB=$(ECO_ODB) FAULT_ODB=$(ECO_GRID)/fault.odb $(OPENROAD) tests/faults/extra_grid_shape.tcl
+	$(call eco_grid_compare,$(ECO_GRID)/fault.odb,$(ECO_GRID)/fault.txt)
+	@if cmp -s $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt; then \
+		echo "check-eco-grid passed a grid with an added stripe"; exit 1; \
+	elif [ "$$(diff $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt | grep -c '^>')" = 2 ] && \
+		diff $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt | grep -q '^> VDD STRIPE M3 '; then \
+		diff $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt | grep '^>'; echo "check-eco-grid caught the added stripe"; \
+	else \
+		diff $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt | head; echo "check-eco-grid failed for another reason"; exit 1; \
+	fi
 
 check-eco-scan-shift:
 	scripts/gate_simulation.sh scan-shift $(ECO_ODB) $(ECO_BUILD)/gatesim $(ECO_BUILD)/reports/scan_chains.txt

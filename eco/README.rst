@@ -90,8 +90,10 @@ stage                      what it does
                            delays new paths that miss hold, legalizes
                            the new cells with every base cell locked and
                            routes the touched nets globally
-``flow/eco_route.tcl``     detailed route of the touched nets, a retry after
-                           DRT-1231 and antenna repair
+``flow/eco_route.tcl``     drops every signal and clock wire and routes
+                           every net again on the guides of a global route
+                           of the whole revision, with the base's router
+                           settings and antenna repair
 ``flow/final.tcl``         the base's fill and final stage, run in
                            ``build/malabo_ftr_eco/stage``
 ``flow/gds.py``            the base's GDS stream
@@ -120,14 +122,22 @@ failure of the revision in run rel-9:
   has the smallest half perimeter plus distance; the leaf is routed again
   whole, so a compact leaf keeps its slew and arrivals.
 
-The guides of the nets that the edit leaves without wires come from a
-global route of the whole revision, run after the database is saved, with
-every other wire dropped in that session only and the base's layer
-adjustments: on a routed database the incremental global route starts
-from an empty grid (run eco-12). The report names how many guides came
-from it. This did not make the ECO's route converge on the base of run
-rel-10 (6,601 markers after 20 rounds); on rel-9's base the route converged
-to 3 and 5 markers (runs rel-9 and eco-10).
+After the edit, the stage runs a global route of the whole revision with
+every wire dropped in that session only and the base's layer adjustments,
+and writes its guides (``11_eco_context.guide``); the ECO's detailed route
+routes every signal and clock net on them. Cells, macros, the power grid and
+the clock tree's cells keep their places; the wires are laid anew, as the
+base's own detailed route lays them. A route of the changed nets alone, the
+other nets keeping their wires, converged on one of the two netlists that
+synthesis gives (runs eco-10 and rel-9) and stalled on the other three times
+(runs eco-8 and rel-10, 6,000 to 10,000 markers, nearly all between a
+routed and a kept net).
+
+The edit also writes ``frozen_except.toml``: the new flops, which join
+existing clock leaves, and the base cells that it removes or moves. The
+revision's sign-off configuration includes it as the except list of its
+``[frozen]`` table; before any edit has run, ``make`` writes an empty list
+so that the configuration can be read for the bench.
 
 The report ``reports/eco.txt`` counts the cells added, removed and moved, the
 nets rerouted, and slack before and after on placement estimates.
@@ -143,7 +153,7 @@ command                                 what it does
 ======================================  =====================================
 ``make eco``                            the edits and the ECO to global route
                                         (``11_global_route.odb``)
-``make eco-route``                      detailed route of the touched nets
+``make eco-route``                      detailed route of every net
 ``make eco-final``, ``make eco-gds``    fill, final database and GDS
 ``make check-eco-final``                the base's own checks on the
 ``make check-eco-scan-shift``           revision's database, with
@@ -151,6 +161,10 @@ command                                 what it does
 ``make check-eco-clocks``               if you need one
 ``make check-eco-scan-shift-fault``     the scan shift check shown failing
                                         on two swapped scan inputs
+``make check-eco-grid``                 every supply shape of the revision,
+                                        on every layer, against the base's
+``make check-eco-grid-fault``           that check shown failing on one
+                                        added M3 stripe piece
 ``make signoff-eco``                    the revision to GDS, its own checks
                                         and ``signoff run`` with ``--record``
 ======================================  =====================================

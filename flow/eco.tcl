@@ -1009,6 +1009,46 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {$start_cells - $kept}]
 
+# The ECO's own changes to the base's cells, for the [frozen] table of the
+# revision's sign-off configuration: the new flops, which join existing
+# clock leaves, and the base cells that the edit removes or moves. Every
+# other base cell must keep its place, and each name here is one that this
+# edit changed.
+set new_flops {}
+set final_names [dict create]
+foreach inst [$block getInsts] {
+    dict set final_names [$inst getName] 1
+    if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend new_flops [$inst getName]
+    }
+}
+set removed_names {}
+dict for {name place} $start_places {
+    if {![dict exists $final_names $name]} {
+        lappend removed_names $name
+    }
+}
+set moved_names {}
+foreach inst $placed_cells {
+    if {[dict exists $start_places [$inst getName]]} {
+        lappend moved_names [$inst getName]
+    }
+}
+proc toml_strings {names} {
+    set quoted {}
+    foreach name [lsort $names] {
+        lappend quoted "\"[string map {\\ \\\\ \" \\\"} $name]\""
+    }
+    return "\[[join $quoted {, }]\]"
+}
+set handle [open $build_dir/frozen_except.toml w]
+puts $handle "# Written by flow/eco.tcl: the cells that the ECO's edit adds as clock"
+puts $handle "# sinks ([llength $new_flops] new flops) and the base cells that it removes"
+puts $handle "# ([llength $removed_names]) or moves ([llength $moved_names]); signoff/malabo_ftr_eco.toml includes it"
+puts $handle "\[frozen\]"
+puts $handle "except = [toml_strings [concat $new_flops $removed_names $moved_names]]"
+close $handle
+
 # The nets whose kept wires cross a new or moved cell
 # A net that keeps its wires keeps no guide in the ECO route, so the router
 # cannot move it off a new cell's pins: the base's route fix left five M2

@@ -1,33 +1,35 @@
 # ECO detailed route
 
+# Every signal net of the revision is routed again, on the guides of the
+# ECO stage's global route of the whole revision and with the base's router
+# settings. Cells, macros, the power grid and the clock tree's cells stay as
+# the ECO stage left them; only signal and clock wires are laid anew.
+#
+# A route of the new and changed nets alone, every other net keeping its
+# wires, converged on one of the two netlists that synthesis gives (runs
+# eco-10 and rel-9: 5 and 3 markers) and stalled on the other three times:
+# 10,092 markers (run eco-8), 6,027 with the incremental global route's
+# guides and 6,601 with guides from a global route of the whole revision
+# (run rel-10), nearly all between a routed net and a kept one. A route of
+# every net on that whole-revision global route is the base's own detailed
+# route, which ended at 0 markers on both netlists.
+
 source flow/common.tcl
 set build_dir $::env(ECO_BUILD)
 set report_dir $build_dir/reports
 open_stage 11_global_route.odb
-# The base's guides, with the ECO's in place of them for the nets that the
-# ECO's incremental global route routed. A net whose wires the ECO dropped
-# but whose pins did not change gets no guide from the incremental route
-# (the base's route fix, run fix-3: 76 nets), and a second read_guides
-# replaces the first, so the files are merged by net into one. The base's
-# route fix stage, where it rerouted, left its own merged guides.
-set base_dir [file dirname $::env(ECO_BASE)]
-if {![file exists $base_dir/11_global_route.guide]} {
-    error "the base's global route guides $base_dir/11_global_route.guide are missing"
-}
-set guides [dict create]
-foreach file [list $base_dir/11_global_route.guide $base_dir/12_route_fix.guide \
-                  $base_dir/12_route_fix_merged.guide $build_dir/11_global_route.guide] {
-    if {[file exists $file]} {
-        set blocks [guide_blocks $file]
-        dict for {name body} $blocks {
-            dict set guides $name $body
-        }
-        puts "Guides: [dict size $blocks] nets from $file"
-    }
-}
-# The ECO removes the nets of the gates that it sweeps, and the base's
-# guides of those nets would stop read_guides (GRT-0234)
 set block [ord::get_db_block]
+
+# The guides of every net, from the global route of the whole revision
+# that the ECO stage ran after saving its database
+set context_guide $build_dir/11_eco_context.guide
+if {![file exists $context_guide]} {
+    error "the ECO stage's whole-revision guides $context_guide are missing"
+}
+set guides [guide_blocks $context_guide]
+puts "Guides: [dict size $guides] nets from $context_guide"
+
+# The route fix stage reads the same guides, by this name
 set merged $build_dir/12_route_merged.guide
 set handle [open $merged w]
 set gone 0
@@ -39,146 +41,75 @@ dict for {name body} $guides {
     puts $handle "$name\n(\n$body\n)"
 }
 close $handle
-puts "Left out the guides of $gone nets that the ECO removed"
+if {$gone} {
+    error "$gone nets of $context_guide are not in the database"
+}
+
+# Drop the wires of every signal and clock net
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+}
+puts "Dropped the wires of $dropped nets"
 read_guides $merged
 
-# Keep guides only on the nets without wires
-# With a guide on every net the router took the whole design as new and laid
-# it over the base's wires (1,610,080 markers 30% into its first round, run
-# rel-3). A net that keeps its wires keeps them as they are.
-# Every net without wires needs a guide, or the router leaves it open
-# without a marker (run fix-3 of the base's route fix: 76 nets)
+# Every net with two pins or more needs a guide, or the router leaves it
+# open without a marker (run fix-3 of the base's route fix: 76 nets)
+set route_nets 0
 set unguided {}
 foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
-        lappend unguided [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        if {[llength [$net getGuides]]} {
+            incr route_nets
+        } else {
+            lappend unguided [$net getName]
+        }
     }
 }
 if {[llength $unguided]} {
-    error "[llength $unguided] nets without wires have no guide: [lrange $unguided 0 9]"
+    error "[llength $unguided] nets have no guide: [lrange $unguided 0 9]"
 }
-set route_nets {}
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    } elseif {[llength [$net getGuides]]} {
-        lappend route_nets [$net getName]
-    }
-}
-puts "Routing [llength $route_nets] nets without wires; every other net keeps its wires"
+set report [open $report_dir/eco.txt a]
+puts $report "eco_route_nets $route_nets (every signal and clock net, wires dropped on $dropped)"
+close $report
+puts "Routing $route_nets nets"
 
 # Bound the router's rounds, from the command line if asked
 set rounds [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : $eco_route_rounds}]
 set route_options [list -droute_end_iter $rounds]
 set_routing_layers -signal [join $route_layers -]
 
-# Drop the wires of the nets whose pins a router error names
-# The router can stop with DRT-1231 on pins of nets that the ECO did not
-# touch, whose old wires block the access points of a new neighbour. Their
-# wires are destroyed and the route is run again. The Tcl error carries only
-# the message number, so the pins are read from the router's own output,
-# which route_once keeps in route_output: the stage's log file is written
-# late, and run rel-6's ECO read no DRT-1231 line from it.
-# The route then starts again from where the first began: the wires that
-# the stopped route left on the ECO's nets are destroyed too, and the named
-# nets and those get their guides back from the merged file. Without that,
-# rel-6's ECO stayed at 10,093 markers for ten rounds (the stopped route's
-# wires left under the second are the likely cause, not traced), and the
-# named net, whose guide had been cleared with the others of routed nets,
-# was left without wires.
-set route_output ""
-proc drop_named_nets {} {
-    global route_output route_nets merged
-    set block [ord::get_db_block]
-    set dropped 0
-    set lines {}
-    foreach line [split $route_output "\n"] {
-        if {[string match *DRT-1231* $line]} {
-            lappend lines $line
-        }
+proc route_markers {report} {
+    if {![file exists $report]} {
+        error "the router wrote no marker report $report"
     }
-    puts "DRT-1231 lines in the router's output: [llength $lines]"
-    foreach word [regexp -all -inline {[^\s,;:()'"]+} [join $lines " "]] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
-            set inst [$block findInst $inst_name]
-            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
-                set net [[$inst findITerm $pin] getNet]
-            }
-        }
-        if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend route_nets [$net getName]
-            incr dropped
-        }
-    }
-    if {!$dropped} {
-        return 0
-    }
-    set route_nets [lsort -unique $route_nets]
-    set partial 0
-    foreach name $route_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr partial
-        }
-    }
-    read_guides $merged
-    set guided 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        } elseif {[llength [$net getGuides]]} {
-            incr guided
-        }
-    }
-    puts "Destroyed the stopped route's wires on $partial nets; routing $guided nets without wires again"
-    foreach name $route_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![llength [$net getGuides]] && [$net getSigType] ni {POWER GROUND}} {
-            error "net $name to be routed again has no guide"
-        }
-    }
-    return $dropped
+    set handle [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $markers
 }
 
-# Route the new and touched nets, keeping the base's wires
-proc route_once {} {
-    global report_dir route_options route_output
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_options -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]
-    set route_output [utl::teeStringEnd]
-    if {$failed} {
-        error $message
-    }
-}
+file delete -force $report_dir/eco_route_drc.rpt
+detailed_route {*}$route_options -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+set markers [route_markers $report_dir/eco_route_drc.rpt]
+puts "The ECO route left $markers markers after round $rounds"
 
-set attempts 0
-while {[catch route_once message]} {
-    if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
-        error "detailed route failed: $message"
-    }
-    set dropped [drop_named_nets]
-    if {!$dropped} {
-        error "detailed route failed with DRT-1231 on pins whose nets have no wires to drop: $message"
-    }
-    puts "Dropped the wires of $dropped nets after DRT-1231, routing again"
-}
-
-# Repair antennas on the rerouted nets and route again
-# Rerouted long nets can break the antenna rules, so repair and routing are
-# repeated up to three times until the check is clean.
-for {set round 0} {$round < 3} {incr round} {
-    set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
-    puts "Antenna round $round: $violations violating nets"
-    if {$violations == 0} {
-        break
-    }
+# Repair antennas and route again, a few rounds at most, as the base does:
+# diodes only on a route without markers
+set antenna_rounds 0
+while {$markers == 0 && [check_antennas] && $antenna_rounds < 3} {
     repair_antennas
-    route_once
+    detailed_route -droute_end_iter $antenna_route_rounds -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+    set markers [route_markers $report_dir/eco_route_drc.rpt]
+    incr antenna_rounds
 }
+puts "Antenna repair took $antenna_rounds rounds"
 set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "Antenna check after the ECO route: $violations violating nets"
 
@@ -193,9 +124,6 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
     error "the ECO route left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }
-set handle [open $report_dir/eco_route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
 puts "After the ECO route: $markers markers"
 
 # The route fix stage reads this route and writes 12_route.odb

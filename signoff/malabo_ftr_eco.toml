@@ -1,4 +1,4 @@
-include = "signoff/malabo_ftr.limits.toml"
+include = ["signoff/malabo_ftr.limits.toml", "build/malabo_ftr_eco/frozen_except.toml"]
 design = "eco/design.json"
 
 # The patched RTL is the design, and the layout is the base's final database
@@ -26,13 +26,15 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-# Macros, grid and clock tree stay as the base placed and routed them
+# Macros, cells, clock tree and the grid's upper layers as the base left
+# them. The ECO's edit writes the names of the cells that it adds as clock
+# sinks or removes or moves into build/malabo_ftr_eco/frozen_except.toml,
+# included above as this table's except list.
 [frozen]
 start = "build/malabo_ftr/final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline", "ports"]
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_register_block/zero_modes$_SDFFE_PP0P_", "u_sequencer/frame_zero_modes$_SDFFE_PP0P_", "u_bank_write_crossbar/zero_write$_DFF_P_"]
-reason = "the three new flops of ZERO_MODES are sinks added to existing core_clk leaves, as the ECO intends"
+reason = "compared with the base's final database: every base cell and macro in its place and none removed (placement), the clock tree's cells, places and sinks (clock_tree), the pins' shapes and order, the outline, the ports, and every wire and via on V7, M8, V8 and M9, which carry only the power grid; excepted are the ECO's own edits, as the edit lists them: the three new ZERO_MODES flops, sinks added to existing core_clk leaves, and the base cells that the edit removes from the changed logic cones or moves. The grid on M1 to V6 shares its layers with signal wires, which the ECO routes anew, and is compared by make check-eco-grid"
 
 # At most 300 standard cells added or moved
 [[goal]]
