@@ -139,7 +139,7 @@ reset               what each domain sees
                     while it sees the fabric reset.
 ==================  =========================================================
 
-After either reset the slope stream drops beats until one arrives with
+After a core reset the slope stream drops beats until one arrives with
 ``s_slope_tuser`` set, so start every frame at a frame boundary.
 
 Port budgets
@@ -159,16 +159,21 @@ ports                                                clock   func (ps)      shif
 ``m_layer_tready``                                   core    400 in         4,000
 AHB-Lite inputs                                      fabric  1,000 in       4,000
 ``hreadyout``, ``hresp``, ``hrdata``                 fabric  1,000 out      4,000
-``scan_in[0:6]``, ``scan_out[0:6]``                  core    500            4,000
-``scan_in[7]``, ``scan_out[7]``                      fabric  1,000          4,000
-``core_rst_n``, ``fabric_rst_n``                     none    1,000 at most  4,000
+``scan_in[0:6]``                                     core    held at 0      4,000 in
+``scan_out[0:6]``                                    core    1,000 at most  4,000 out
+``scan_in[7]``                                       fabric  held at 0      4,000 in
+``scan_out[7]``                                      fabric  1,000 at most  4,000 out
+``core_rst_n``, ``fabric_rst_n``                     none    1,000 at most  held at 1
 ===================================================  ======  =============  ==========
 
-All outputs except ``hreadyout`` come straight from registers, and both
-streams' inputs go straight into registers. The resets are bounded by a
-1.0 ns maximum delay without a hold check, because they assert
-asynchronously. In functional mode ``scan_en`` and ``test_mode`` must be held
-low.
+"Held at" is a case analysis, so the port is not timed in that mode.
+"1,000 at most" is a 1.0 ns maximum delay without a clock and without a
+hold check: the resets assert asynchronously, and nothing reads
+``scan_out`` in functional mode. All outputs except ``hreadyout`` come
+straight from registers. ``s_slope_tdata``, ``s_slope_tlast`` and
+``s_slope_tuser`` go straight into registers; ``s_slope_tvalid`` and
+``m_layer_tready`` pass gates first (interface, Ports). In functional mode
+``scan_en`` and ``test_mode`` must be held low.
 
 Clock insertion and skew
 ------------------------
@@ -189,11 +194,15 @@ figure (run ``rel-9``)              SS            TT            FF
 ``fabric_clk`` latency              56.4-71.5     42.8-54.7     35.0-45.2
 ``fabric_clk`` spread               15.1          11.9          10.3
 ``fabric_clk`` mean arrival         63.9          48.7          40.1
-setup WNS                           +2.1          +154.6        +232.9
-hold WNS                            +20.9         +14.9         +3.0
+setup WNS (estimate)                +2.1          +154.6        +232.9
+hold WNS (estimate)                 +20.9         +14.9         +3.0
 ==================================  ============  ============  ============
 
-All times are in ps. Port budgets count from the mean register arrival, so
+All times are in ps. The WNS rows are estimates for every path that starts
+or ends at an SRAM, the single-cycle bank read among them: the kit gives
+both SRAMs a single typical view (0.7 V, 25 C, a flat 218 ps clock to
+output), which the flow and sign-off time at SS and FF with a 10% derate.
+Port budgets count from the mean register arrival, so
 a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
 300 ps to the latest sink), and the run is not signed off, so balance the
@@ -302,8 +311,8 @@ figure (run ``rel-9``, ECO)         SS            TT            FF
 ``core_clk`` latency                209.7-378.6   155.1-295.9   124.4-251.2
 ``core_clk`` mean register arrival  267.5         204.2         169.1
 ``fabric_clk`` latency              56.6-71.7     42.9-54.8     35.1-45.3
-setup WNS                           +2.2          +155.2        +233.2
-hold WNS                            +20.9         +9.3          -9.2
+setup WNS (estimate)                +2.2          +155.2        +233.2
+hold WNS (estimate)                 +20.9         +9.3          -9.2
 ==================================  ============  ============  ============
 
 The latest ``core_clk`` sink comes 16.6 ps later than the base's at SS,
@@ -336,5 +345,4 @@ Open items
   two netlists (Yosys's ``insbuf`` order), and the layout, the clock
   figures and the insertion delays above differ with it (runs ``rel-9``
   and ``rel-10``). The figures here are rel-9's.
-* The scan ports' functional budgets are open in sign-off.
 * The timing models cover the ``func`` mode only.

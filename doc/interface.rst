@@ -49,9 +49,12 @@ port                dir    width     clock   function
 ``scan_out``        out    8                 scan chain outputs
 ==================  =====  ========  ======  ==================================
 
-All outputs except ``hreadyout`` come straight from registers. Inputs on both
-streams go straight into registers. In functional mode hold ``scan_en`` and
-``test_mode`` low.
+All outputs except ``hreadyout`` come straight from registers.
+``s_slope_tdata``, ``s_slope_tlast`` and ``s_slope_tuser`` go straight into
+registers; ``s_slope_tvalid`` passes gates to the ingest buffer's valid
+flags, clock-gate enables and age counters, and ``m_layer_tready`` to the
+egress's load enables and the sequencer's latency logic. In functional mode
+hold ``scan_en`` and ``test_mode`` low.
 
 Slope stream
 ~~~~~~~~~~~~
@@ -99,7 +102,8 @@ Such a transfer holds ``hready`` low, so the slave clears its data phase
 state in any reset cycle with ``hready`` high. With ``hready`` high during
 the fabric reset, as the interconnect drives it when no data phase is open,
 and no transfer taken, ``hreadyout`` is therefore high and ``hresp`` low from the second reset
-cycle on, whatever the power-up state.
+cycle on, whatever the power-up state. Outside its own data phases the slave
+drives ``hreadyout`` high and ``hresp`` low.
 
 Registers
 ---------
@@ -199,7 +203,9 @@ framing error while ``HOLD`` is set        as above; a ``tuser`` beat that
 core reset during a frame                  the frame is lost; layer beats stop
                                            with ``m_layer_tvalid`` low
 core reset during an AHB transfer          OKAY if the core completed it before
-                                           the reset, else ERROR
+                                           the reset, else ERROR; a transfer
+                                           that ends with ERROR has changed
+                                           nothing
 core reset during a coefficient write      the write either completes or does
                                            not start; no other word changes;
                                            the transfer ends with OKAY exactly

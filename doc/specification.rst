@@ -174,7 +174,9 @@ Framing errors
 ~~~~~~~~~~~~~~
 
 The ingest checks each beat against the beat count that it expects, in the
-order the beats were accepted.
+order the beats were accepted. A beat is checked, and its error counted, when
+it reaches the head of the two-beat input buffer, so a waiting first beat
+starts its frame before an error behind it aborts that frame.
 
 ===========================  =================================================
 case                         outcome
@@ -190,7 +192,8 @@ beat 0 (missing ``tuser``)   until one with ``tuser``
 ===========================  =================================================
 
 A beat with both ``tuser`` and ``tlast`` is always an error and is dropped,
-and in mid-frame it also aborts the frame. It counts as one error, also when
+and in mid-frame it also aborts the frame. A beat 127 with ``tuser`` and
+without ``tlast`` is one error, an early ``tuser``. It counts as one error, also when
 it arrives while the ingest is dropping beats. Beats without ``tuser`` that
 are dropped while the ingest is already dropping (after a reset or after an
 error) are not counted again. Each error adds one to ``ERROR_COUNT``. An aborted frame lets the row transforms in
@@ -198,15 +201,15 @@ flight finish, writes no further bank data, sends no layer beat, and returns
 the sequencer to idle. ``BUSY`` clears once the abort has drained, and
 ``FRAME_COUNT`` does not advance.
 
-After any reset the ingest drops beats until one arrives with ``tuser`` set.
+After a core reset the ingest drops beats until one arrives with ``tuser`` set.
 These drops are not framing errors.
 
 Latency
 ~~~~~~~
 
 The latency of a frame is the number of ``core_clk`` cycles from the
-acceptance of its last slope beat to the acceptance of its last layer beat,
-with no stall on the layer stream. With ``LANES`` = 4 it must not exceed 5,000
+acceptance of its last slope beat to the acceptance of its last layer beat
+(the difference of the two cycle numbers), with no stall on the layer stream. With ``LANES`` = 4 it must not exceed 5,000
 cycles, and the bound scales as ``5000 * 4 / LANES``. The register
 ``LATENCY_LAST`` reports it for the latest frame that completed (stalls
 included).
@@ -469,7 +472,8 @@ clock            period   clocks
 ``fabric_clk``   2.5 ns   the AHB slave and the fabric half of the bridge
 ===============  =======  =====================================================
 
-The clocks are asynchronous to each other. The only crossings are the
+The clocks are asynchronous to each other. ``fabric_clk`` may stop between
+AHB transfers. The only crossings are the
 bridge's request and acknowledge flags, the held fields that they qualify,
 and each domain's view of the other's reset. Clock gates sit on each lane,
 each operand-store half, the ingest and egress data registers and the

@@ -135,7 +135,12 @@ run               what it adds                                                fi
                   ``tuser`` with ``tlast`` on beats 0 and 51; then an early
                   ``tuser`` while ``HOLD`` is set, where ``BUSY`` must
                   clear and the waiting frame must start only when
-                  ``HOLD`` clears; ``ERROR_COUNT`` after each
+                  ``HOLD`` clears; then, 1,000 cycles after a frame's beat
+                  127 and while it is processed, a lone ``tlast`` beat
+                  and, in a second frame, a beat with ``tuser`` and
+                  ``tlast``, each dropped as one error, after which
+                  ``LATENCY_LAST`` must give the frame's own latency;
+                  ``ERROR_COUNT`` after each
 ``saturation``    the ``saturation`` and ``full_scale`` cases bit-exact;      R8, S1
                   ``SATURATED`` as the case gives, kept by a write of 0 and
                   cleared by a write of 1
