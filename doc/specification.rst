@@ -606,9 +606,8 @@ anything.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 341c81f, whose last change cleared the AHB
-slave's data phase state in a reset cycle with ``hready`` high. That change
-came from the four-state gate-level simulation, which showed ``hreadyout``
-and ``hresp`` unknown after reset. From this commit on, an RTL change needs a
-reason from a report, a review finding or a failing test, and its commit
-message must give it.
+The RTL is frozen at commit 1ff323d, whose last change starts the
+``LATENCY_LAST`` count at the beat that the ingest takes as a frame's beat
+127, so that a dropped beat with ``tlast`` starts nothing; the framing test
+failed on the RTL before it. An RTL change needs a reason from a report, a
+review finding or a failing test, and its commit message must give it.
