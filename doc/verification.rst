@@ -241,6 +241,24 @@ proved to change no output (see Mutant proofs below).
 The survivors of the earlier draw in the ingest and the lane adder have not
 been analysed yet and stay open.
 
+The same checks on commit 0ecfc8d, the first with the ingest's age counters
+of the ``LATENCY_LAST`` repair, passed: 100% of 942 lines, 390 of 391
+branches, 29 of 30 mutants and 19 of 20 in control logic caught. The
+uncovered branch and the new survivor are the same logic, not reached by any
+run:
+
+* branch ``rtl/sequencer.sv`` line 584, the count starting at 0xFFFF when
+  the beat taken as beat 127 is 65,535 cycles old or more;
+* survivor 12, bit 3 of ``entry_age_q`` stuck at 0 in the test that stops an
+  entry's age at 0xFFFF, so that the age wraps to 0 instead.
+
+Both show only if a frame's beat 127 waits 65,535 cycles or more in the
+input buffer. From the RTL, it waits only for the lanes: in the ingest phase
+the sequencer takes a row at the next take slot of the lane in turn that has
+room, and a lane makes room by writing back, which depends on neither
+stream nor on ``HOLD``. This was read from the RTL, not proved, and no
+test can show either at the ports; both stay listed here.
+
 Every lane asserts that no operand read meets a pending write. From a random
 power-up state this assertion can fire in the first cycles, before the reset
 pipeline has filled, because the pipeline flops have no reset of their own.
