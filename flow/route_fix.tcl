@@ -214,8 +214,71 @@ if {$mode eq "route"} {
         }
     }
     puts "Routing $guided nets without wires; every other net keeps its wires"
+    set route_nets {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+            lappend route_nets [$net getName]
+        }
+    }
     set_routing_layers -signal [join $route_layers -]
-    detailed_route -droute_end_iter $route_rounds -output_drc $round_drc -verbose 1
+    # The router can stop with DRT-1231 on a pin of a net that keeps its
+    # wires, whose old wires block the access points of a new or resized
+    # neighbour (run rel-11: the SE pin of a lane store flop, after one
+    # round over 44 nets). The named pins' nets lose their wires too, the
+    # stopped route's wires on the nets being routed are dropped, and the
+    # route starts again, three times at most. The Tcl error carries only
+    # the message number, so the pins are read from the router's output.
+    proc route_once {} {
+        global route_rounds round_drc route_output
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $route_rounds -output_drc $round_drc -verbose 1} message]
+        set route_output [utl::teeStringEnd]
+        if {$failed} {
+            error $message
+        }
+    }
+    set attempts 0
+    while {[catch route_once message]} {
+        if {![string match *DRT-1231* $message] && ![string match *DRT-1231* $route_output] || [incr attempts] > 3} {
+            error "detailed route failed: $message"
+        }
+        set named {}
+        foreach line [split $route_output "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] &&
+                [regexp {^(.+)/([^/]+)$} $pin -> inst_name mterm]} {
+                set inst [find_inst $block $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $mterm] ne "NULL" && [[$inst findITerm $mterm] getNet] ne "NULL"} {
+                    lappend named [[[$inst findITerm $mterm] getNet] getName]
+                }
+            }
+        }
+        set named [lsort -unique $named]
+        if {![llength $named]} {
+            error "detailed route failed with DRT-1231 on pins whose nets were not found: $message"
+        }
+        set route_nets [lsort -unique [concat $route_nets $named]]
+        set dropped 0
+        foreach name $route_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr dropped
+            }
+        }
+        read_guides $merged
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                $net clearGuides
+            }
+        }
+        foreach name $route_nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![llength [$net getGuides]] && [$net getSigType] ni {POWER GROUND}} {
+                error "net $name to be routed again has no guide"
+            }
+        }
+        puts "DRT-1231 on the pins of [llength $named] nets ([join $named {, }]); dropped the wires of $dropped nets and routing [llength $route_nets] nets again"
+    }
     lassign [marker_report $round_drc] markers names
     puts "After the route fix's $round round: $markers markers"
     # The rerouted nets may need diodes, as after the detailed route
