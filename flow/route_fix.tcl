@@ -15,8 +15,9 @@
 #          one step; legalize the new and resized cells with every other
 #          cell locked, drop the wires of their nets and of the signal nets
 #          that the markers name, route those nets globally again
-#   route  route the nets without wires, every other net keeping its
-#          wires, the marked nets in grown guides
+#   route  route every signal and clock net again on the global route's
+#          guides, the edit's in place of them for the nets that it routed
+#          globally again and the marked nets' grown
 # A route without markers and without slew misses is copied as it is. The
 # stage writes 12_route.odb.
 
@@ -190,95 +191,41 @@ if {$mode eq "route"} {
     }
     close $handle
     puts "Guides: [dict size $guides] nets, [dict size $edited] of them from the edit"
-    read_guides $merged
+    # Route every net again, on these guides
+    # A route of the dropped nets alone, every other net keeping its wires,
+    # stalled in run rel-11 at 540 markers for its last twelve rounds, after
+    # the edit split two nets for slew and dropped the wires of 44: most
+    # markers lay between a routed net and a kept one, as in the ECO's
+    # routes that stalled (runs eco-8 and rel-10). Its first attempt also
+    # stopped with DRT-1231 on the SE pin of a lane store flop whose net kept
+    # its wires. A route of every net is the detailed route stage's own,
+    # which ended at 0 markers on every base since run rel-6.
     set block [ord::get_db_block]
-    set unguided {}
+    set dropped 0
     foreach net [$block getNets] {
-        if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
-            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
-            lappend unguided [$net getName]
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    read_guides $merged
+    set unguided {}
+    set route_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            if {[llength [$net getGuides]]} {
+                incr route_nets
+            } else {
+                lappend unguided [$net getName]
+            }
         }
     }
     if {[llength $unguided]} {
-        error "[llength $unguided] nets without wires have no guide: [lrange $unguided 0 9]"
+        error "[llength $unguided] nets have no guide: [lrange $unguided 0 9]"
     }
-    # Keep guides only on the nets without wires
-    # With a guide on every net the router takes the whole design as new and
-    # lays it over the routed wires (run rel-3).
-    set guided 0
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            $net clearGuides
-        } elseif {[llength [$net getGuides]]} {
-            incr guided
-        }
-    }
-    puts "Routing $guided nets without wires; every other net keeps its wires"
-    set route_nets {}
-    foreach net [$block getNets] {
-        if {[$net getWire] eq "NULL" && [llength [$net getGuides]]} {
-            lappend route_nets [$net getName]
-        }
-    }
+    puts "Dropped the wires of $dropped nets; routing $route_nets nets"
     set_routing_layers -signal [join $route_layers -]
-    # The router can stop with DRT-1231 on a pin of a net that keeps its
-    # wires, whose old wires block the access points of a new or resized
-    # neighbour (run rel-11: the SE pin of a lane store flop, after one
-    # round over 44 nets). The named pins' nets lose their wires too, the
-    # stopped route's wires on the nets being routed are dropped, and the
-    # route starts again, three times at most. The Tcl error carries only
-    # the message number, so the pins are read from the router's output.
-    proc route_once {} {
-        global route_rounds round_drc route_output
-        utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter $route_rounds -output_drc $round_drc -verbose 1} message]
-        set route_output [utl::teeStringEnd]
-        if {$failed} {
-            error $message
-        }
-    }
-    set attempts 0
-    while {[catch route_once message]} {
-        if {![string match *DRT-1231* $message] && ![string match *DRT-1231* $route_output] || [incr attempts] > 3} {
-            error "detailed route failed: $message"
-        }
-        set named {}
-        foreach line [split $route_output "\n"] {
-            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] &&
-                [regexp {^(.+)/([^/]+)$} $pin -> inst_name mterm]} {
-                set inst [find_inst $block $inst_name]
-                if {$inst ne "NULL" && [$inst findITerm $mterm] ne "NULL" && [[$inst findITerm $mterm] getNet] ne "NULL"} {
-                    lappend named [[[$inst findITerm $mterm] getNet] getName]
-                }
-            }
-        }
-        set named [lsort -unique $named]
-        if {![llength $named]} {
-            error "detailed route failed with DRT-1231 on pins whose nets were not found: $message"
-        }
-        set route_nets [lsort -unique [concat $route_nets $named]]
-        set dropped 0
-        foreach name $route_nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr dropped
-            }
-        }
-        read_guides $merged
-        foreach net [$block getNets] {
-            if {[$net getWire] ne "NULL"} {
-                $net clearGuides
-            }
-        }
-        foreach name $route_nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![llength [$net getGuides]] && [$net getSigType] ni {POWER GROUND}} {
-                error "net $name to be routed again has no guide"
-            }
-        }
-        puts "DRT-1231 on the pins of [llength $named] nets ([join $named {, }]); dropped the wires of $dropped nets and routing [llength $route_nets] nets again"
-    }
+    detailed_route -droute_end_iter $route_rounds -output_drc $round_drc -verbose 1
     lassign [marker_report $round_drc] markers names
     puts "After the route fix's $round round: $markers markers"
     # The rerouted nets may need diodes, as after the detailed route
