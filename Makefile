@@ -100,13 +100,17 @@ $(BUILD)/12_route_raw.odb: $(BUILD)/11_global_route.odb flow/detail_route.tcl $(
 $(BUILD)/12_route.odb: $(BUILD)/12_route_raw.odb flow/route_fix.tcl $(SETTINGS) $(SDC)
 	$(OPENROAD_ROUTE) flow/route_fix.tcl -log $(BUILD)/logs/12_route_fix.log
 
+# The route fix's last markers: the marked nets routed again alone
+$(BUILD)/12_route_clean.odb: $(BUILD)/12_route.odb flow/route_clean.tcl $(SETTINGS) $(SDC)
+	$(OPENROAD_ROUTE) flow/route_clean.tcl -log $(BUILD)/logs/12_route_clean.log
+
 # Slew, capacitance, setup and hold repair on the extracted routed wires, as
 # an ECO of the routed database; ROUTE_REPAIR_STOP=global_route stops it
 # before the detailed route
 .PHONY: route-repair
 route-repair: $(BUILD)/12_route_repair.odb
 
-$(BUILD)/12_route_repair.odb: $(BUILD)/12_route.odb flow/route_repair.tcl $(SETTINGS) $(SDC)
+$(BUILD)/12_route_repair.odb: $(BUILD)/12_route_clean.odb flow/route_repair.tcl $(SETTINGS) $(SDC)
 	$(OPENROAD_ROUTE) flow/route_repair.tcl -log $(BUILD)/logs/12_route_repair.log
 
 # FINAL_ROUTE=12_route.odb fills the detailed route without the repair stage
@@ -592,7 +596,12 @@ $(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/12_route_raw.odb flow/route_fix.tcl $(SE
 .PHONY: eco-route-repair
 eco-route-repair: $(ECO_BUILD)/12_route_repair.odb
 
-$(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route.odb flow/route_repair.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/12_route_clean.odb: $(ECO_BUILD)/12_route.odb flow/route_clean.tcl $(SETTINGS) $(SDC)
+	$(eco_stage_folder)
+	cd $(ECO_STAGE) && ROUTE_FIX_RAW_DRC=build/$(DESIGN)/reports/eco_route_drc.rpt \
+		$(OPENROAD_ROUTE) flow/route_clean.tcl -log build/$(DESIGN)/logs/12_route_clean.log
+
+$(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route_clean.odb flow/route_repair.tcl $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && $(OPENROAD_ROUTE) flow/route_repair.tcl -log build/$(DESIGN)/logs/12_route_repair.log
 

@@ -5,9 +5,11 @@ source flow/common.tcl
 # Apply the swaps to the routed database in a session of its own
 # Extraction rewrites the wires in the database that it reads, and the router
 # then read wires of zero length there (run rel-4), so the extracted database
-# is never saved. This session opens the route as the router left it.
+# is never saved. This session opens the route as the router left it
+# (12_route_clean.odb, the route fix's route with its last markers' nets
+# routed again).
 if {[info exists ::env(ROUTE_REPAIR_SWAPS)]} {
-    read_db $build_dir/12_route.odb
+    read_db $build_dir/12_route_clean.odb
     set block [ord::get_db_block]
     set db [ord::get_db]
     set handle [open $::env(ROUTE_REPAIR_SWAPS)]
@@ -31,7 +33,7 @@ if {[info exists ::env(ROUTE_REPAIR_SWAPS)]} {
 }
 
 read_corner_libraries
-read_db $build_dir/12_route.odb
+read_db $build_dir/12_route_clean.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
