@@ -599,6 +599,7 @@ eco-route-repair: $(ECO_BUILD)/12_route_repair.odb
 $(ECO_BUILD)/12_route_clean.odb: $(ECO_BUILD)/12_route.odb flow/route_clean.tcl $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && ROUTE_FIX_RAW_DRC=build/$(DESIGN)/reports/eco_route_drc.rpt \
+		ROUTE_FIX_GUIDE=build/$(DESIGN)/12_route_merged.guide \
 		$(OPENROAD_ROUTE) flow/route_clean.tcl -log build/$(DESIGN)/logs/12_route_clean.log
 
 $(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route_clean.odb flow/route_repair.tcl $(SETTINGS) $(SDC)

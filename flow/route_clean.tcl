@@ -1,24 +1,39 @@
-# Last router markers: the marked nets routed again, every other net kept
+# Last router markers and capacitance misses, as ECOs of the routed database
 #
 # After an edit the route fix stage routes every net, and that route can
 # end with a few markers that its last rounds no longer move (run rel-11:
 # one M2 spacing marker between a coefficient store net and an SRAM, the
-# same for the last nine of twenty rounds). This stage drops the wires of
-# the signal nets that the markers name, routes those nets again in their
-# guides grown by route_fix_guide_grow, every other net keeping its wires,
-# and keeps that route only if it has fewer markers; else the route stays
-# as it was. A route without markers is copied. It reads 12_route.odb and
-# writes 12_route_clean.odb.
+# same for the last nine of twenty rounds). The route fix also mends slew
+# only: rel-11's sign-off found u_bank_write_crossbar/_5554_ (AOI21x1, the
+# largest AOI21) driving 25.3 fF against its 23.04 fF limit, one load
+# 91 um away. This stage, in sessions of its own:
+#   markers  drops the wires of the signal nets that the route's markers
+#            name and routes them again in grown guides, every other net
+#            keeping its wires; the result is kept only if it has fewer
+#            markers
+#   probe    extracts that route and lists the drivers over their
+#            capacitance limit at SS
+#   edit     puts a repeater (route_clean_repeater_buffer) halfway between
+#            each such driver and its loads, legalizes it with every other
+#            cell locked, and drops the wires of the two nets and of the
+#            nets that cross the new cell; the result is kept only if its
+#            route ends with no marker, no antenna violation and no net
+#            without wires
+# A route without markers and without capacitance misses is copied. It
+# reads 12_route.odb and writes 12_route_clean.odb.
 #
 # The markers of 12_route.odb are in the route fix's report when the route
 # fix edited the route after the detailed route, and else in the detailed
 # route's own (ROUTE_FIX_RAW_DRC names it for the ECO revision).
 
 source flow/common.tcl
+set mode [expr {[info exists ::env(ROUTE_CLEAN_MODE)] ? $::env(ROUTE_CLEAN_MODE) : "main"}]
 set raw_drc [expr {[info exists ::env(ROUTE_FIX_RAW_DRC)] ? $::env(ROUTE_FIX_RAW_DRC) : "$report_dir/route_drc.rpt"}]
+set base_guide [expr {[info exists ::env(ROUTE_FIX_GUIDE)] ? $::env(ROUTE_FIX_GUIDE) : "$build_dir/11_global_route.guide"}]
 set fix_drc $report_dir/route_fix_drc.rpt
 set fix_guide $build_dir/12_route_fix_merged.guide
-set clean_drc $report_dir/route_clean_drc.rpt
+set cap_file $report_dir/route_clean_capacitance.txt
+set repeater_buffer BUFx4f
 
 proc marker_report {report} {
     if {![file exists $report]} {
@@ -35,27 +50,6 @@ proc marker_report {report} {
     return [list $markers [lsort -unique $names]]
 }
 
-# The route fix edited the route when its own report is newer than the
-# detailed route's database
-if {[file exists $fix_drc] && [file mtime $fix_drc] >= [file mtime $build_dir/12_route_raw.odb]} {
-    set report $fix_drc
-} else {
-    set report $raw_drc
-}
-lassign [marker_report $report] markers marker_nets
-puts "12_route.odb has $markers markers ($report), on nets: $marker_nets"
-if {$markers == 0} {
-    file copy -force $build_dir/12_route.odb $build_dir/12_route_clean.odb
-    file mtime $build_dir/12_route_clean.odb [clock seconds]
-    puts "No marker; the route stays as it is"
-    exit
-}
-if {$report ne $fix_drc || ![file exists $fix_guide]} {
-    error "markers in $report without the route fix's guides $fix_guide"
-}
-
-open_stage 12_route.odb
-set block [ord::get_db_block]
 proc find_net {block name} {
     set plain [string map {\\ ""} $name]
     foreach variant [lsort -unique [list $name $plain [string map {[ \\[ ] \\]} $plain]]] {
@@ -67,69 +61,320 @@ proc find_net {block name} {
     return NULL
 }
 
-# Drop the marked signal nets' wires
-set route_nets {}
-foreach name $marker_nets {
-    set net [find_net $block $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+proc copy_stage {from to} {
+    global build_dir
+    file copy -force $build_dir/$from $build_dir/$to
+    # file copy keeps the source's date, which make would read as stale
+    file mtime $build_dir/$to [clock seconds]
+}
+
+# Route: drop the listed nets' wires and route them again on the guide
+# file's guides, grown by ROUTE_CLEAN_GROW um, every other net keeping its
+# wires; write the database and a line "markers antenna unrouted"
+if {$mode eq "route"} {
+    open_stage $::env(ROUTE_CLEAN_IN)
+    set block [ord::get_db_block]
+    set handle [open $::env(ROUTE_CLEAN_NETS)]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set guides [guide_blocks $::env(ROUTE_CLEAN_GUIDES)]
+    set grow [dbu $::env(ROUTE_CLEAN_GROW)]
+    set die [$block getDieArea]
+    set merged $build_dir/[file rootname $::env(ROUTE_CLEAN_OUT)].guide
+    set handle [open $merged w]
+    set route_nets {}
+    foreach name $names {
+        set net [find_net $block $name]
+        if {$net eq "NULL"} {
+            error "net $name is not in the database"
+        }
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set name [$net getName]
+        if {![dict exists $guides $name]} {
+            error "net $name has no guide in $::env(ROUTE_CLEAN_GUIDES)"
+        }
+        set boxes {}
+        foreach line [split [dict get $guides $name] "\n"] {
+            if {[scan $line "%d %d %d %d %s" x0 y0 x1 y1 layer] != 5} {
+                error "guide line of $name not read: $line"
+            }
+            lappend boxes "[expr {max($x0 - $grow, [$die xMin])}] [expr {max($y0 - $grow, [$die yMin])}]\
+ [expr {min($x1 + $grow, [$die xMax])}] [expr {min($y1 + $grow, [$die yMax])}] $layer"
+        }
+        puts $handle "$name\n(\n[join $boxes "\n"]\n)"
+        lappend route_nets $name
+    }
+    close $handle
+    read_guides $merged
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
+    puts "Routing again [llength $route_nets] nets: $route_nets"
+    set_routing_layers -signal [join $route_layers -]
+    detailed_route -droute_end_iter $route_rounds -output_drc $::env(ROUTE_CLEAN_DRC) -verbose 1
+    lassign [marker_report $::env(ROUTE_CLEAN_DRC)] markers unused
+    set antenna [check_antennas]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+        }
+    }
+    puts "After this route: $markers markers, $antenna antenna violations, $unrouted nets without wires"
+    save_stage $::env(ROUTE_CLEAN_OUT)
+    set handle [open $build_dir/[file rootname $::env(ROUTE_CLEAN_OUT)].result w]
+    puts $handle "$markers $antenna $unrouted"
+    close $handle
+    exit
+}
+
+# Probe: the drivers over their capacitance limit on the extracted route at
+# SS, a line each: driver, net. Extraction rewrites the wires of the
+# database that it reads, so this session saves nothing.
+if {$mode eq "probe"} {
+    read_libraries SS
+    read_db $build_dir/$::env(ROUTE_CLEAN_IN)
+    source $platform_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/12_route_clean_probe.spef
+    read_spef $build_dir/12_route_clean_probe.spef
+    set ::clock_tree_built 1
+    read_constraints constraints/malabo_ftr_func.sdc
+    with_output_to_variable text { report_check_types -max_capacitance -violators -max_count 100000 }
+    set handle [open $cap_file w]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+(-[\d.]+) \(VIOLATED\)} $line -> pin_name limit cap slack]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        puts $handle [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $net] $cap $limit]
+        puts "Over its capacitance limit: $pin_name $cap fF against $limit"
+        incr count
+    }
+    close $handle
+    puts "Probe: $count drivers over their capacitance limit at SS"
+    exit
+}
+
+proc run_session {mode args} {
+    global build_dir threads
+    exec env ROUTE_CLEAN_MODE=$mode {*}$args openroad -no_init -no_splash -threads $threads -exit \
+        flow/route_clean.tcl -log $build_dir/logs/12_route_clean_$mode.log >@ stdout 2>@ stderr
+}
+proc route_result {odb} {
+    global build_dir
+    set handle [open $build_dir/[file rootname $odb].result]
+    set result [string trim [read $handle]]
+    close $handle
+    return $result
+}
+
+# Markers
+# The route fix edited the route when its own report is newer than the
+# detailed route's database
+if {[file exists $fix_drc] && [file mtime $fix_drc] >= [file mtime $build_dir/12_route_raw.odb]} {
+    set report $fix_drc
+    set guide_file $fix_guide
+} else {
+    set report $raw_drc
+    set guide_file $base_guide
+}
+lassign [marker_report $report] markers marker_nets
+puts "12_route.odb has $markers markers ($report), on nets: $marker_nets"
+if {$markers == 0} {
+    copy_stage 12_route.odb 12_route_clean_markers.odb
+} else {
+    set handle [open $report_dir/route_clean_marker_nets.txt w]
+    set count 0
+    foreach name $marker_nets {
+        if {$name ni {VDD VSS}} {
+            puts $handle $name
+            incr count
+        }
+    }
+    close $handle
+    if {!$count} {
+        error "no signal net named by the $markers markers of $report"
+    }
+    run_session route ROUTE_CLEAN_IN=12_route.odb ROUTE_CLEAN_NETS=$report_dir/route_clean_marker_nets.txt \
+        ROUTE_CLEAN_GUIDES=$guide_file ROUTE_CLEAN_GROW=$route_fix_guide_grow \
+        ROUTE_CLEAN_OUT=12_route_clean_route.odb ROUTE_CLEAN_DRC=$report_dir/route_clean_drc.rpt
+    lassign [route_result 12_route_clean_route.odb] after antenna unrouted
+    if {$after < $markers && $antenna == 0 && $unrouted == 0} {
+        copy_stage 12_route_clean_route.odb 12_route_clean_markers.odb
+        puts "Kept the marked nets' route: $markers markers before, $after after"
+    } else {
+        copy_stage 12_route.odb 12_route_clean_markers.odb
+        puts "The marked nets' route left $after markers, $antenna antenna violations and $unrouted nets without wires against $markers markers before; the route stays as it was"
+    }
+}
+
+# Capacitance
+run_session probe ROUTE_CLEAN_IN=12_route_clean_markers.odb
+set handle [open $cap_file]
+set misses [split [string trim [read $handle]] "\n"]
+close $handle
+if {![llength $misses]} {
+    copy_stage 12_route_clean_markers.odb 12_route_clean.odb
+    puts "No capacitance miss; wrote 12_route_clean.odb"
+    exit
+}
+
+open_stage 12_route_clean_markers.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+global_route -start_incremental
+set touched [dict create]
+set repeaters {}
+set index 0
+foreach miss $misses {
+    lassign $miss cell_name net_name cap limit
+    set driver [$block findInst $cell_name]
+    set net [find_net $block $net_name]
+    if {$driver eq "NULL" || $net eq "NULL"} {
+        error "capacitance miss $cell_name $net_name not in the database"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "$net_name is a clock net, which this stage leaves to the tree; its capacitance miss stays"
         continue
     }
+    set loads {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            error "no location for a load of $net_name"
+        }
+        lappend loads $iterm
+        incr sx $x
+        incr sy $y
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+        puts "$net_name has no cell load or drives a port; its capacitance miss stays"
+        continue
+    }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set lx [expr {$sx / [llength $loads]}]
+    set ly [expr {$sy / [llength $loads]}]
+    set flavour [lindex [drive_of [[$driver getMaster] getName]] 2]
+    if {$flavour eq ""} {
+        set flavour SL
+    }
+    set master [$db findMaster ${repeater_buffer}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        error "no buffer ${repeater_buffer}_ASAP7_75t_$flavour"
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $master route_clean_repeater_$index]
+    set new_net [odb::dbNet_create $block route_clean_repeater_net_$index]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend repeaters $buffer
+    dict set touched [$net getName] 1
+    dict set touched [$new_net getName] 1
+    puts [format "Repeater route_clean_repeater_%d (%s) for %s (%s fF against %s), halfway to its %d loads" \
+              $index [$master getName] $net_name $cap $limit [llength $loads]]
+}
+if {![llength $repeaters]} {
+    copy_stage 12_route_clean_markers.odb 12_route_clean.odb
+    puts "No capacitance miss that this stage mends; wrote 12_route_clean.odb"
+    exit
+}
+
+# Legalize the repeaters with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+connect_supplies
+foreach buffer $repeaters {
+    lassign [$buffer getLocation] x y
+    puts "[$buffer getName] at ([um $x], [um $y]) um"
+}
+
+# The nets whose wires cross the repeaters
+set cell_boxes {}
+set halo [dbu 0.05]
+foreach inst $repeaters {
+    set bbox [$inst getBBox]
+    lappend cell_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+                            [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
+}
+set crossing 0
+foreach name [nets_with_wires_in $cell_boxes {M1 M2 M3}] {
+    if {![dict exists $touched $name]} {
+        dict set touched $name 1
+        incr crossing
+    }
+}
+puts "Routing again $crossing nets whose wires cross the repeaters"
+dict for {name unused} $touched {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    lappend route_nets [$net getName]
 }
-if {![llength $route_nets]} {
-    error "no signal net named by the $markers markers of $report"
-}
+global_route -end_incremental -congestion_report_file $report_dir/route_clean_congestion.rpt -allow_congestion
+write_guides $build_dir/12_route_clean_edit_own.guide
+save_stage 12_route_clean_edit.odb
 
-# Their guides, grown on every side
-set guides [guide_blocks $fix_guide]
-set grow [dbu $route_fix_guide_grow]
-set die [$block getDieArea]
-set merged $build_dir/12_route_clean.guide
-set handle [open $merged w]
-foreach name $route_nets {
-    if {![dict exists $guides $name]} {
-        error "marked net $name has no guide in $fix_guide"
-    }
-    set boxes {}
-    foreach line [split [dict get $guides $name] "\n"] {
-        if {[scan $line "%d %d %d %d %s" x0 y0 x1 y1 layer] != 5} {
-            error "guide line of $name not read: $line"
-        }
-        lappend boxes "[expr {max($x0 - $grow, [$die xMin])}] [expr {max($y0 - $grow, [$die yMin])}]\
- [expr {min($x1 + $grow, [$die xMax])}] [expr {min($y1 + $grow, [$die yMax])}] $layer"
-    }
-    puts $handle "$name\n(\n[join $boxes "\n"]\n)"
+# The route's guides, the edit's in place of them
+set guides [guide_blocks $guide_file]
+dict for {name body} [guide_blocks $build_dir/12_route_clean_edit_own.guide] {
+    dict set guides $name $body
+}
+set handle [open $build_dir/12_route_clean_edit.guide w]
+dict for {name body} $guides {
+    puts $handle "$name\n(\n$body\n)"
 }
 close $handle
-read_guides $merged
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    }
-}
-puts "Routing again [llength $route_nets] nets: $route_nets"
-set_routing_layers -signal [join $route_layers -]
-detailed_route -droute_end_iter $route_rounds -output_drc $clean_drc -verbose 1
-lassign [marker_report $clean_drc] after after_nets
-set antenna [check_antennas]
-puts "After the clean route: $after markers, $antenna antenna violations"
+set handle [open $report_dir/route_clean_edit_nets.txt w]
+puts $handle [join [dict keys $touched] "\n"]
+close $handle
+puts "Dropped the wires of [dict size $touched] nets: [dict keys $touched]"
 
-# Every signal net with two pins or more must have wires
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        incr unrouted
-    }
-}
-if {$after < $markers && $antenna == 0 && $unrouted == 0} {
-    save_stage 12_route_clean.odb
-    puts "Kept the clean route: $markers markers before, $after after"
+run_session route ROUTE_CLEAN_IN=12_route_clean_edit.odb ROUTE_CLEAN_NETS=$report_dir/route_clean_edit_nets.txt \
+    ROUTE_CLEAN_GUIDES=$build_dir/12_route_clean_edit.guide ROUTE_CLEAN_GROW=0 \
+    ROUTE_CLEAN_OUT=12_route_clean_repeated.odb ROUTE_CLEAN_DRC=$report_dir/route_clean_repeated_drc.rpt
+lassign [route_result 12_route_clean_repeated.odb] after antenna unrouted
+if {$after == 0 && $antenna == 0 && $unrouted == 0} {
+    copy_stage 12_route_clean_repeated.odb 12_route_clean.odb
+    puts "Kept the repeaters' route; wrote 12_route_clean.odb"
 } else {
-    file copy -force $build_dir/12_route.odb $build_dir/12_route_clean.odb
-    file mtime $build_dir/12_route_clean.odb [clock seconds]
-    puts "The clean route left $after markers, $antenna antenna violations and $unrouted nets without wires against $markers markers before; the route stays as it was"
+    copy_stage 12_route_clean_markers.odb 12_route_clean.odb
+    puts "The repeaters' route left $after markers, $antenna antenna violations and $unrouted nets without wires; the route stays without them, its capacitance misses too"
 }
