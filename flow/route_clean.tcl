@@ -118,7 +118,71 @@ if {$mode eq "route"} {
     }
     puts "Routing again [llength $route_nets] nets: $route_nets"
     set_routing_layers -signal [join $route_layers -]
-    detailed_route -droute_end_iter $route_rounds -output_drc $::env(ROUTE_CLEAN_DRC) -verbose 1
+    # The router can stop with DRT-1231 on a pin of a net that keeps its
+    # wires: in run rel-11 the SE pin of g_lane[1].u_lane/store[350], far
+    # from any edit, after both the route fix's and this stage's edit
+    # sessions, and not in this stage's marker route, whose database had no
+    # edit session; why was not found. The named pins' nets then lose their
+    # wires too, in their guides from the same file, the stopped route's
+    # wires on the nets being routed are dropped, and the route starts
+    # again, three times at most. The Tcl error carries only the message
+    # number, so the pins are read from the router's output.
+    set attempts 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $route_rounds -output_drc $::env(ROUTE_CLEAN_DRC) -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![string match *DRT-1231* "$message $output"] || [incr attempts] > 3} {
+            error "detailed route failed: $message"
+        }
+        set named {}
+        foreach line [split $output "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] &&
+                [regexp {^(.+)/([^/]+)$} $pin -> inst_name mterm]} {
+                set plain [string map {\\ ""} $inst_name]
+                foreach variant [lsort -unique [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]]] {
+                    set inst [$block findInst $variant]
+                    if {$inst ne "NULL"} {
+                        break
+                    }
+                }
+                if {$inst ne "NULL" && [$inst findITerm $mterm] ne "NULL" && [[$inst findITerm $mterm] getNet] ne "NULL"} {
+                    lappend named [[[$inst findITerm $mterm] getNet] getName]
+                }
+            }
+        }
+        set named [lsort -unique $named]
+        if {![llength $named]} {
+            error "detailed route failed with DRT-1231 on pins whose nets were not found: $message"
+        }
+        set handle [open $merged a]
+        foreach name $named {
+            if {[lsearch -exact $route_nets $name] < 0} {
+                if {![dict exists $guides $name]} {
+                    error "net $name has no guide in $::env(ROUTE_CLEAN_GUIDES)"
+                }
+                puts $handle "$name\n(\n[dict get $guides $name]\n)"
+                lappend route_nets $name
+            }
+        }
+        close $handle
+        foreach name $route_nets {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        read_guides $merged
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                $net clearGuides
+            }
+        }
+        puts "DRT-1231 on the pins of [join $named {, }]; routing [llength $route_nets] nets again"
+    }
     lassign [marker_report $::env(ROUTE_CLEAN_DRC)] markers unused
     set antenna [check_antennas]
     set unrouted 0
