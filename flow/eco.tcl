@@ -1018,7 +1018,7 @@ set new_flops {}
 set final_names [dict create]
 foreach inst [$block getInsts] {
     dict set final_names [$inst getName] 1
-    if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {![[$inst getMaster] isBlock] && ![dict exists $start_places [$inst getName]] && [[$inst getMaster] isSequential]} {
         lappend new_flops [$inst getName]
     }
 }
