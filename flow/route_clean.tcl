@@ -7,18 +7,19 @@
 # only: rel-11's sign-off found u_bank_write_crossbar/_5554_ (AOI21x1, the
 # largest AOI21) driving 25.3 fF against its 23.04 fF limit, one load
 # 91 um away. This stage, in sessions of its own:
-#   markers  drops the wires of the signal nets that the route's markers
-#            name and routes them again in grown guides, every other net
-#            keeping its wires; the result is kept only if it has fewer
-#            markers
-#   probe    extracts that route and lists the drivers over their
+#   probe    extracts the route and lists the drivers over their
 #            capacitance limit at SS
-#   edit     puts a repeater (route_clean_repeater_buffer) halfway between
-#            each such driver and its loads, legalizes it with every other
-#            cell locked, and drops the wires of the two nets and of the
-#            nets that cross the new cell; the result is kept only if its
-#            route ends with no marker, no antenna violation and no net
-#            without wires
+#   edit     puts a repeater (repeater_buffer) halfway between each such
+#            driver and its loads, legalizes it with every other cell
+#            locked, routes every net again on the route's guides, the
+#            edit's for the repeaters' nets, and gives that route's last
+#            markers a marked nets' round; the result is kept only if it
+#            ends with no marker, no antenna violation and no net without
+#            wires
+#   markers  else, or when the edit's route is not kept, drops the wires of
+#            the signal nets that the route's markers name and routes them
+#            again in grown guides, every other net keeping its wires; kept
+#            only if it has fewer markers
 # A route without markers and without capacitance misses is copied. It
 # reads 12_route.odb and writes 12_route_clean.odb.
 #
@@ -247,21 +248,11 @@ proc route_result {odb} {
     return $result
 }
 
-# Markers
-# The route fix edited the route when its own report is newer than the
-# detailed route's database
-if {[file exists $fix_drc] && [file mtime $fix_drc] >= [file mtime $build_dir/12_route_raw.odb]} {
-    set report $fix_drc
-    set guide_file $fix_guide
-} else {
-    set report $raw_drc
-    set guide_file $base_guide
-}
-lassign [marker_report $report] markers marker_nets
-puts "12_route.odb has $markers markers ($report), on nets: $marker_nets"
-if {$markers == 0} {
-    copy_stage 12_route.odb 12_route_clean_markers.odb
-} else {
+# The marked nets of a route, routed again in their grown guides; writes
+# out and returns 1 if that route has fewer markers and no other fault
+proc marker_round {in report guides out} {
+    global report_dir route_fix_guide_grow
+    lassign [marker_report $report] markers marker_nets
     set handle [open $report_dir/route_clean_marker_nets.txt w]
     set count 0
     foreach name $marker_nets {
@@ -274,31 +265,55 @@ if {$markers == 0} {
     if {!$count} {
         error "no signal net named by the $markers markers of $report"
     }
-    run_session route ROUTE_CLEAN_IN=12_route.odb ROUTE_CLEAN_NETS=$report_dir/route_clean_marker_nets.txt \
-        ROUTE_CLEAN_GUIDES=$guide_file ROUTE_CLEAN_GROW=$route_fix_guide_grow \
-        ROUTE_CLEAN_OUT=12_route_clean_route.odb ROUTE_CLEAN_DRC=$report_dir/route_clean_drc.rpt
-    lassign [route_result 12_route_clean_route.odb] after antenna unrouted
+    run_session route ROUTE_CLEAN_IN=$in ROUTE_CLEAN_NETS=$report_dir/route_clean_marker_nets.txt \
+        ROUTE_CLEAN_GUIDES=$guides ROUTE_CLEAN_GROW=$route_fix_guide_grow \
+        ROUTE_CLEAN_OUT=$out ROUTE_CLEAN_DRC=$report_dir/[file rootname $out]_drc.rpt
+    lassign [route_result $out] after antenna unrouted
     if {$after < $markers && $antenna == 0 && $unrouted == 0} {
-        copy_stage 12_route_clean_route.odb 12_route_clean_markers.odb
         puts "Kept the marked nets' route: $markers markers before, $after after"
+        return 1
+    }
+    puts "The marked nets' route left $after markers, $antenna antenna violations and $unrouted nets without wires against $markers markers before; the route stays as it was"
+    return 0
+}
+
+# The markers of 12_route.odb: the route fix edited the route when its own
+# report is newer than the detailed route's database
+if {[file exists $fix_drc] && [file mtime $fix_drc] >= [file mtime $build_dir/12_route_raw.odb]} {
+    set report $fix_drc
+    set guide_file $fix_guide
+} else {
+    set report $raw_drc
+    set guide_file $base_guide
+}
+lassign [marker_report $report] markers marker_nets
+puts "12_route.odb has $markers markers ($report), on nets: $marker_nets"
+
+# Markers alone, after the route as it is
+proc markers_only {} {
+    global markers report guide_file
+    if {$markers == 0} {
+        copy_stage 12_route.odb 12_route_clean.odb
+        puts "No marker; wrote 12_route_clean.odb"
+    } elseif {[marker_round 12_route.odb $report $guide_file 12_route_clean_route.odb]} {
+        copy_stage 12_route_clean_route.odb 12_route_clean.odb
     } else {
-        copy_stage 12_route.odb 12_route_clean_markers.odb
-        puts "The marked nets' route left $after markers, $antenna antenna violations and $unrouted nets without wires against $markers markers before; the route stays as it was"
+        copy_stage 12_route.odb 12_route_clean.odb
     }
 }
 
 # Capacitance
-run_session probe ROUTE_CLEAN_IN=12_route_clean_markers.odb
+run_session probe ROUTE_CLEAN_IN=12_route.odb
 set handle [open $cap_file]
 set misses [split [string trim [read $handle]] "\n"]
 close $handle
 if {![llength $misses]} {
-    copy_stage 12_route_clean_markers.odb 12_route_clean.odb
-    puts "No capacitance miss; wrote 12_route_clean.odb"
+    puts "No capacitance miss"
+    markers_only
     exit
 }
 
-open_stage 12_route_clean_markers.odb
+open_stage 12_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 global_route -start_incremental
@@ -366,8 +381,8 @@ foreach miss $misses {
               $index [$master getName] $net_name $cap $limit [llength $loads]]
 }
 if {![llength $repeaters]} {
-    copy_stage 12_route_clean_markers.odb 12_route_clean.odb
-    puts "No capacitance miss that this stage mends; wrote 12_route_clean.odb"
+    puts "No capacitance miss that this stage mends"
+    markers_only
     exit
 }
 
@@ -390,22 +405,8 @@ foreach buffer $repeaters {
     puts "[$buffer getName] at ([um $x], [um $y]) um"
 }
 
-# The nets whose wires cross the repeaters
-set cell_boxes {}
-set halo [dbu 0.05]
-foreach inst $repeaters {
-    set bbox [$inst getBBox]
-    lappend cell_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
-                            [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
-}
-set crossing 0
-foreach name [nets_with_wires_in $cell_boxes {M1 M2 M3}] {
-    if {![dict exists $touched $name]} {
-        dict set touched $name 1
-        incr crossing
-    }
-}
-puts "Routing again $crossing nets whose wires cross the repeaters"
+# Guides of the changed nets from an incremental global route, the
+# route's own for the others
 dict for {name unused} $touched {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -415,8 +416,6 @@ dict for {name unused} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/route_clean_congestion.rpt -allow_congestion
 write_guides $build_dir/12_route_clean_edit_own.guide
 save_stage 12_route_clean_edit.odb
-
-# The route's guides, the edit's in place of them
 set guides [guide_blocks $guide_file]
 dict for {name body} [guide_blocks $build_dir/12_route_clean_edit_own.guide] {
     dict set guides $name $body
@@ -426,19 +425,40 @@ dict for {name body} $guides {
     puts $handle "$name\n(\n$body\n)"
 }
 close $handle
-set handle [open $report_dir/route_clean_edit_nets.txt w]
-puts $handle [join [dict keys $touched] "\n"]
-close $handle
-puts "Dropped the wires of [dict size $touched] nets: [dict keys $touched]"
 
+# Route every net again
+# The route of the repeater's two nets and of the 13 nets that crossed it,
+# every other net keeping its wires, stalled in run rel-11 at 270 markers
+# for its last fifteen rounds, after a retry for DRT-1231 that added the
+# scan enable net of a lane store flop; the route fix's route among kept
+# wires had stalled the same way. So the repeaters' route is the route of
+# every net, as the route fix's after its edit; its last markers then get
+# a marked nets' round.
+set handle [open $report_dir/route_clean_edit_nets.txt w]
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        puts $handle [$net getName]
+        incr count
+    }
+}
+close $handle
+puts "Routing every net again: $count nets"
 run_session route ROUTE_CLEAN_IN=12_route_clean_edit.odb ROUTE_CLEAN_NETS=$report_dir/route_clean_edit_nets.txt \
     ROUTE_CLEAN_GUIDES=$build_dir/12_route_clean_edit.guide ROUTE_CLEAN_GROW=0 \
     ROUTE_CLEAN_OUT=12_route_clean_repeated.odb ROUTE_CLEAN_DRC=$report_dir/route_clean_repeated_drc.rpt
 lassign [route_result 12_route_clean_repeated.odb] after antenna unrouted
+if {$after > 0 && $antenna == 0 && $unrouted == 0} {
+    if {[marker_round 12_route_clean_repeated.odb $report_dir/route_clean_repeated_drc.rpt \
+             $build_dir/12_route_clean_edit.guide 12_route_clean_repeated_route.odb]} {
+        copy_stage 12_route_clean_repeated_route.odb 12_route_clean_repeated.odb
+        lassign [route_result 12_route_clean_repeated_route.odb] after antenna unrouted
+    }
+}
 if {$after == 0 && $antenna == 0 && $unrouted == 0} {
     copy_stage 12_route_clean_repeated.odb 12_route_clean.odb
     puts "Kept the repeaters' route; wrote 12_route_clean.odb"
 } else {
-    copy_stage 12_route_clean_markers.odb 12_route_clean.odb
     puts "The repeaters' route left $after markers, $antenna antenna violations and $unrouted nets without wires; the route stays without them, its capacitance misses too"
+    markers_only
 }
