@@ -10,15 +10,17 @@ clock, feed and test the tile in the chip. The function is given in
 :doc:`specification`, and the ports and registers in :doc:`interface`.
 
 The tile is not signed off yet. Every figure below names the run that made it.
-The latest views of the base come from run ``rel-9``, one ``make signoff``
-from a clean clone of commit 05630a1, whose sign-off run gave SIGNOFF PASS
-for the base: routing, LVS and DRC pass, and setup, hold, slew and
-capacitance pass at every corner. Its own clock check still fails (see
-Open items). Run ``rel-8``, the same base flow on the machine before, gave
-SIGNOFF PASS too, with a different tree (its figures are given where they
-differ). The ECO
-revision's views come from the same run, built on rel-9's base; that
-revision is not signed off (see Open items).
+The RTL is frozen at commit 1ff323d, which repairs ``LATENCY_LAST``. Run
+``rel-11`` built the base of that RTL; its last sign-off run failed on one
+pin over its capacitance limit and passed everything else (see Open
+items). The latest views come from run ``rel-9`` (commit 05630a1), whose
+base had SIGNOFF PASS, on the RTL before the repair; the repair changed the
+ingest and the sequencer, so the layout and the figures of the views
+differ from those of the repaired RTL, which has no views yet. Run
+``rel-8``, the same base flow on the machine before rel-9, gave SIGNOFF
+PASS too, with a different tree (its figures are given where they differ).
+The ECO revision's views come from run ``rel-9`` as well; that revision
+is not signed off (see Open items).
 
 Views
 -----
@@ -244,23 +246,25 @@ does not hold.
 Power and drop
 --------------
 
-The figures come from the sign-off run of ``rel-9``, at TT, with the
-activity of the bench's sustained workload frame (60,175 ns), and its
-static drop from the bumps' feed points. The SRAMs have a typical view
-only, so their share is an estimate.
+The figures come from the sign-off run of ``rel-11``'s third attempt (the
+repaired RTL), at TT, with the activity of the bench's sustained workload
+frame (60,175 ns), and its static drop from the bumps' feed points. The
+SRAMs have a typical view only, so their share is an estimate.
 
 =========================  ==================
-figure (run ``rel-9``)     value
+figure (run ``rel-11``)    value
 =========================  ==================
 total power                102.9 mW
 SRAMs                      79.6 mW
-combinational logic        14.0 mW
-registers                  5.6 mW
+combinational logic        13.9 mW
+registers                  5.7 mW
 clock network              3.7 mW
 leakage                    2.0 mW
-static drop, VDD           1.71% (11.9 mV)
+static drop, VDD           1.74% (12.2 mV)
 static drop, VSS           1.97% (13.8 mV)
 =========================  ==================
+
+(Run rel-9, before the repair: 102.9 mW, VDD 1.71%, VSS 1.97%.)
 
 (Run pass-1, on an earlier placement and tree: 107.5 mW, VDD 1.04%.)
 
@@ -328,21 +332,26 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off as a whole. Run ``rel-9``'s sign-off run
-  gives SIGNOFF PASS for the base, but the tile's own ``check-clocks``
-  fails on the ``core_clk`` tree.
+* The tile is not signed off as a whole. The base of the repaired RTL
+  failed its last sign-off run (``rel-11``) on one pin over its
+  capacitance limit, ``u_bank_write_crossbar/_5554_/Y`` at 25.27 fF
+  against 23.04; the flow's repeater for it is not yet run to sign-off.
+  Run ``rel-9``'s base, before the repair, had SIGNOFF PASS. The tile's
+  own ``check-clocks`` fails on the ``core_clk`` tree in every run.
+* The views above are rel-9's, of the RTL before the repair.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision is not signed off. Run ``rel-9``'s sign-off run of
   the revision gives SIGNOFF FAIL: three router shorts in lane 0, hold at
   FF (-9.2 ps) and clock slew (74.5 ps at TT) on the clock leaf that the
   new flop joined, and slew on two pins of the zeroing enable's trunk.
-  Its views carry that hold miss. Run ``rel-10`` built the base again
-  (SIGNOFF PASS, from the other of the two netlists that synthesis has
-  given) with an ECO edit changed for those misses; its ECO route stalled
-  at 6,601 markers on that base, so no newer view of the revision exists.
+  Its views carry that hold miss. The revision's route now routes every
+  net again, since its route of the changed nets alone stalled on the
+  other netlist that synthesis gives (run ``rel-10``); run ``rel-11``
+  stopped after the revision's edit on the repaired base, so no newer
+  view or sign-off of the revision exists.
 * The flow does not repeat exactly from run to run: synthesis gives one of
   two netlists (Yosys's ``insbuf`` order), and the layout, the clock
   figures and the insertion delays above differ with it (runs ``rel-9``
-  and ``rel-10``). The figures here are rel-9's.
+  and ``rel-10``). The views' figures here are rel-9's.
 * The timing models cover the ``func`` mode only.

@@ -105,6 +105,10 @@ rel-10    f42c7fa, fcc41fe      sign-off, PASS [40]_         +2.1      0.0      
 rel-10a   fcc41fe, rel-10       ECO route fix stopped [41]_  -11.9     --          +4.9       --        6,027   --
 rel-10b   c3714d3, rel-10       ECO route fix stopped [41]_  -11.9     --          +4.9       0         6,601   --
 ci-17     6a85852, clean        scan [5]_                    --        --          --         --        --      --
+fn        0ecfc8d, clean        function checks [42]_        --        --          --         --        --      --
+fz        d26bf54, rel-11 scan  frozen probe [43]_           --        --          --         --        --      --
+rel-11    1ff323d to 6da5703    sign-off, FAIL [44]_         +2.0      0.0         +2.0       0         0       9,419.2
+rel-11e   6da5703, rel-11       ECO edit, stopped [45]_      -73.7     --          +9.0       --        --      --
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -205,6 +209,16 @@ ci-17     6a85852, clean        scan [5]_                    --        --       
    PASS for the base, 29 passed; check-clocks fails (pending clock_skew)
 .. [41] the ECO half on rel-10's base; slack on placement estimates as
    the edit reports it; DRC is the ECO route's last markers
+.. [42] signoff run --only lock,design,bench,coverage,mutants on the
+   repaired RTL
+.. [43] signoff run --only frozen on a scratch revision made from rel-11's
+   scan database, and the grid check with its fault
+.. [44] make signoff from a clean clone of the RTL freeze, moved forward
+   as the route fix and the route clean stage were changed; figures of its
+   third attempt's sign-off run (flow of 6da5703), which failed electrical
+   on one capacitance pin
+.. [45] the ECO edit on rel-11's third base; slack on placement estimates
+   as the edit reports it; stopped when its route of every net had begun
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -393,4 +407,16 @@ rel-10b   the same with guides from a global route of the whole revision:
           markers in ten rounds and was stopped
 ci-17     the CI's steps pass from a fresh clone with an empty HOME,
           26 min 26 s beside rel-10's ECO route fix
+fn        the repaired RTL passes the function checks; the age counters'
+          stop at 0xFFFF is one unreached branch and one survivor
+fz        the generated except list is read, a removed or moved cell
+          fails placement unless listed, refilled fillers count as no
+          change; check-eco-grid catches an added stripe
+rel-11    the route fix's route among kept wires stops (DRT-1231) and
+          stalls (540); its route of every net leaves one marker, which
+          the route clean stage clears; sign-off fails on one AOI21 over
+          its capacitance limit, whose repeater route among kept wires
+          stalls (270)
+rel-11e   the ECO edit on the repaired base: 165 cells added or moved;
+          its except list named the SRAMs (mended)
 ========  ==========================================================
