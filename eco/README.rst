@@ -131,7 +131,8 @@ base's own detailed route lays them. A route of the changed nets alone, the
 other nets keeping their wires, converged on one of the two netlists that
 synthesis gives (runs eco-10 and rel-9) and stalled on the other three times
 (runs eco-8 and rel-10, 6,000 to 10,000 markers, nearly all between a
-routed and a kept net).
+routed and a kept net); that route is ``flow/eco_route.tcl`` as of commit
+c3714d3, which runs with that commit's ``flow/eco.tcl``.
 
 The edit also writes ``frozen_except.toml``: the new flops, which join
 existing clock leaves, and the base cells that it removes or moves. The
