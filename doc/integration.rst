@@ -11,9 +11,9 @@ clock, feed and test the tile in the chip. The function is given in
 
 The tile is not signed off yet. Every figure below names the run that made it.
 The RTL is frozen at commit 1ff323d, which repairs ``LATENCY_LAST``. Run
-``rel-11`` built the base of that RTL; its last sign-off run failed on one
-pin over its capacitance limit and passed everything else (see Open
-items). The latest views come from run ``rel-9`` (commit 05630a1), whose
+``rel-11`` built the base of that RTL, and its sign-off run gave SIGNOFF
+PASS: routing, LVS and DRC pass, and setup, hold, slew and capacitance
+pass at every corner. Its own clock check still fails (see Open items). The latest views come from run ``rel-9`` (commit 05630a1), whose
 base had SIGNOFF PASS, on the RTL before the repair; the repair changed the
 ingest and the sequencer, so the layout and the figures of the views
 differ from those of the repaired RTL, which has no views yet. Run
@@ -246,8 +246,8 @@ does not hold.
 Power and drop
 --------------
 
-The figures come from the sign-off run of ``rel-11``'s third attempt (the
-repaired RTL), at TT, with the activity of the bench's sustained workload
+The figures come from the sign-off run of ``rel-11`` (the repaired RTL),
+at TT, with the activity of the bench's sustained workload
 frame (60,175 ns), and its static drop from the bumps' feed points. The
 SRAMs have a typical view only, so their share is an estimate.
 
@@ -332,13 +332,11 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off as a whole. The base of the repaired RTL
-  failed its last sign-off run (``rel-11``) on one pin over its
-  capacitance limit, ``u_bank_write_crossbar/_5554_/Y`` at 25.27 fF
-  against 23.04; the flow's repeater for it is not yet run to sign-off.
-  Run ``rel-9``'s base, before the repair, had SIGNOFF PASS. The tile's
-  own ``check-clocks`` fails on the ``core_clk`` tree in every run.
-* The views above are rel-9's, of the RTL before the repair.
+* The tile is not signed off as a whole. Run ``rel-11``'s sign-off run
+  gives SIGNOFF PASS for the base of the repaired RTL, but the tile's own
+  ``check-clocks`` fails on the ``core_clk`` tree, as in every run.
+* The views above are rel-9's, of the RTL before the repair; ``make
+  views`` has not run on rel-11's databases.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision is not signed off. Run ``rel-9``'s sign-off run of

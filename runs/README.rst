@@ -107,7 +107,7 @@ rel-10b   c3714d3, rel-10       ECO route fix stopped [41]_  -11.9     --       
 ci-17     6a85852, clean        scan [5]_                    --        --          --         --        --      --
 fn        0ecfc8d, clean        function checks [42]_        --        --          --         --        --      --
 fz        d26bf54, rel-11 scan  frozen probe [43]_           --        --          --         --        --      --
-rel-11    1ff323d to 6da5703    sign-off, FAIL [44]_         +2.0      0.0         +2.0       0         0       9,419.2
+rel-11    1ff323d to e9853e6    sign-off, PASS [44]_         +2.1      0.0         +3.9       0         0       9,419.4
 rel-11e   6da5703, rel-11       ECO edit, stopped [45]_      -73.7     --          +9.0       --        --      --
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
@@ -215,8 +215,8 @@ rel-11e   6da5703, rel-11       ECO edit, stopped [45]_      -73.7     --       
    scan database, and the grid check with its fault
 .. [44] make signoff from a clean clone of the RTL freeze, moved forward
    as the route fix and the route clean stage were changed; figures of its
-   third attempt's sign-off run (flow of 6da5703), which failed electrical
-   on one capacitance pin
+   sixth attempt's sign-off run (flow of e9853e6): SIGNOFF PASS, 29 passed;
+   its third attempt's had failed electrical on one capacitance pin
 .. [45] the ECO edit on rel-11's third base; slack on placement estimates
    as the edit reports it; stopped when its route of every net had begun
 
@@ -416,7 +416,8 @@ rel-11    the route fix's route among kept wires stops (DRT-1231) and
           stalls (540); its route of every net leaves one marker, which
           the route clean stage clears; sign-off fails on one AOI21 over
           its capacitance limit, whose repeater route among kept wires
-          stalls (270)
+          stalls (270); with a route of every net after the repeater the
+          base signs off
 rel-11e   the ECO edit on the repaired base: 165 cells added or moved;
           its except list named the SRAMs (mended)
 ========  ==========================================================

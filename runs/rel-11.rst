@@ -158,8 +158,63 @@ so the stage kept the route without the repeater, the capacitance miss
 too. The run was stopped at 04:32 in the route repair that followed: its
 sign-off would have repeated attempt 3's. Commit e9853e6 makes the
 repeaters' route a route of every net, and ``make signoff`` started again
-at 04:33 from the route clean stage; that run had not ended when this
-record was written.
+at 04:33 from the route clean stage.
+
+Attempt 6: a repeater and a route of every net
+----------------------------------------------
+
+In the run of commit e9853e6 (from 04:33) the route clean stage probed the
+route first and found the same capacitance miss. It put
+``route_clean_repeater_1`` (``BUFx4f_ASAP7_75t_SL``) at (129.6, 44.0) um,
+legalized it with every other cell locked, dropped every signal and clock
+wire and routed all 75,553 nets on the route's guides, the edit's for the
+repeater's two nets (04:38 to 05:30, 12 threads):
+
+.. code-block:: text
+
+   35397 10521 9228 850 190 45 34 34 1 1 1 0
+
+No marker, no antenna violation and no net without wires, so the stage
+kept that route; the route fix's last marker was gone with it.
+
+The route repair swapped 536 cells' flavours (137 for setup) and left no
+slew or capacitance miss on the flow's extraction; the final database and
+GDS were written at 05:34, and the base's own checks and sign-off run
+ended at 06:05, beside the revision's edit:
+
+- ``check-final`` (79 of 79), ``check-scan-shift`` and ``check-x-reset``
+  pass; ``check-clocks`` fails as pending ``clock_skew`` says, with the
+  figures of attempt 3 (the tree did not change): at SS register skew
+  109.9 ps, latest sink 372.2 ps, SRAMs up to 32.3 ps after the register
+  mean; at FF skew 73.5 ps, latest sink 205.5 ps (passes), SRAMs up to
+  42.2 ps after the mean.
+- **SIGNOFF PASS malabo_ftr: 29 passed**; not applicable: frozen,
+  antenna, rebuilt, levels, record. ``runs/signoff.csv`` holds its
+  recorded figures.
+
+=========================  ==================================================
+item                       figure
+=========================  ==================================================
+setup, func, SS/TT/FF      +2.1 / +155.0 / +227.1 ps
+hold, func, SS/TT/FF       +18.3 / +11.5 / +3.9 ps
+slew, SS                   307.1 ps worst (at most 320), no pin over
+capacitance                no pin over at any corner
+clock slew, TT             42.0 ps (at most 60)
+port skew, core_clk, SS    41.4 ps (at most 50)
+routing                    0 opens of 77,103 nets, 0 shorts, 0 violations
+DRC, LVS                   pass
+drop                       VDD 1.74% (12.2 mV), VSS 1.97% (13.8 mV)
+power                      102.9 mW at TT (SRAMs 79.6)
+cells, area                75,871 placed; 9,419.4 um2
+coverage                   100% of 942 lines, 390 of 391 branches
+mutants                    29 of 30; 19 of 20 in control, one set aside by
+                           the sign-off's rule (rtl/lane.sv line 205)
+=========================  ==================================================
+
+The revision's edit then ran again on this base (164 cells added, 12
+removed, 1 moved; its except list names the 3 new flops, the 12 removed
+cells and the moved one), and its route of every net began at 06:05 under
+the route lock; it had not ended when this record was written.
 
 The ECO revision's edit on attempt 3's base
 -------------------------------------------
@@ -224,9 +279,8 @@ on M1, M2, M5, M6, M8 and M9 and on the vias between them; M7 holds none.
 Open at the end of this record
 ------------------------------
 
-- The base of the repaired RTL: attempt 3's sign-off run failed on one
-  capacitance pin; the stage that mends it with a route of every net
-  (commit e9853e6) had not reached sign-off.
+- The base of the repaired RTL is signed off (attempt 6); its own
+  ``check-clocks`` fails, as before the repair.
 - The ECO revision: no sign-off run since the repair; its edit, its route
   of every net, the ``[frozen]`` table with ``placement`` and
   ``check-eco-grid`` are not yet judged on a real revision.

@@ -3,21 +3,21 @@ malabo_ftr,bench_lanes,2
 malabo_ftr,bench_latency_cycles,7998
 malabo_ftr,bench_workload_end_ns,214470
 malabo_ftr,bench_workload_start_ns,154295
-malabo_ftr,cell_area_um2,9419.25
+malabo_ftr,cell_area_um2,9419.37
 malabo_ftr,core_area_um2,37692.4
 malabo_ftr,die_area_um2,39412.2
 malabo_ftr,die_aspect,1.38846
 malabo_ftr,excepted_endpoints,668
 malabo_ftr,exceptions,17
-malabo_ftr,hold_slack_ns,0.002045
+malabo_ftr,hold_slack_ns,0.003931
 malabo_ftr,latency_at_four_lanes,3999
 malabo_ftr,max_delays_ns,1
 malabo_ftr,period_ns,1
-malabo_ftr,power_mw,102.883
-malabo_ftr,setup_slack_ns,0.002016
+malabo_ftr,power_mw,102.885
+malabo_ftr,setup_slack_ns,0.002087
 malabo_ftr,synth_cells,72370
 malabo_ftr,timed_endpoints,29974
-malabo_ftr,wire_length_um,870198
+malabo_ftr,wire_length_um,870187
 malabo_ftr_eco,bench_lanes,2
 malabo_ftr_eco,bench_latency_cycles,7998
 malabo_ftr_eco,bench_workload_end_ns,214470
