@@ -13,14 +13,9 @@ The tile is not signed off yet. Every figure below names the run that made it.
 The RTL is frozen at commit 1ff323d, which repairs ``LATENCY_LAST``. Run
 ``rel-11`` built the base of that RTL, and its sign-off run gave SIGNOFF
 PASS: routing, LVS and DRC pass, and setup, hold, slew and capacitance
-pass at every corner. Its own clock check still fails (see Open items). The latest views come from run ``rel-9`` (commit 05630a1), whose
-base had SIGNOFF PASS, on the RTL before the repair; the repair changed the
-ingest and the sequencer, so the layout and the figures of the views
-differ from those of the repaired RTL, which has no views yet. Run
-``rel-8``, the same base flow on the machine before rel-9, gave SIGNOFF
-PASS too, with a different tree (its figures are given where they differ).
-The ECO revision's views come from run ``rel-9`` as well; that revision
-is not signed off (see Open items).
+pass at every corner. Its own clock check still fails (see Open items). The base's views come from run ``rel-11``. The ECO revision's
+views come from run ``rel-9``, before the repair; that revision is not
+signed off (see Open items).
 
 Views
 -----
@@ -182,22 +177,22 @@ Clock insertion and skew
 
 You must balance the top's clock tree against the tile's insertion delay.
 The figures below come from the timing-view sessions of ``make views`` on
-run ``rel-9`` (commit 05630a1's view scripts), rising edges, with the clock
-ports undriven and the extracted wires of its final database. The latency
-range is that of the register and SRAM clock pins, and the skew is the
-spread of that range.
+run ``rel-11``'s base (the repaired RTL, view scripts of commit e9853e6),
+rising edges, with the clock ports undriven and the extracted wires of its
+final database. The latency range is that of the register and SRAM clock
+pins, and the skew is the spread of that range.
 
 ==================================  ============  ============  ============
-figure (run ``rel-9``)              SS            TT            FF
+figure (run ``rel-11``)             SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                209.7-362.0   155.1-279.7   124.3-234.5
-``core_clk`` spread                 152.3         124.6         110.2
-``core_clk`` mean register arrival  267.3         204.1         168.9
-``fabric_clk`` latency              56.4-71.5     42.8-54.7     35.0-45.2
-``fabric_clk`` spread               15.1          11.9          10.3
-``fabric_clk`` mean arrival         63.9          48.7          40.1
-setup WNS (estimate)                +2.1          +154.6        +232.9
-hold WNS (estimate)                 +20.9         +14.9         +3.0
+``core_clk`` latency                211.5-354.7   160.5-273.9   128.2-229.7
+``core_clk`` spread                 143.2         113.3         101.4
+``core_clk`` mean register arrival  264.6         201.2         166.0
+``fabric_clk`` latency              77.6-95.3     58.9-72.1     48.1-58.9
+``fabric_clk`` spread               17.7          13.3          10.8
+``fabric_clk`` mean arrival         85.7          65.0          53.2
+setup WNS (estimate)                +2.1          +156.6        +228.2
+hold WNS (estimate)                 +18.3         +11.5         +3.9
 ==================================  ============  ============  ============
 
 All times are in ps. The WNS rows are estimates for every path that starts
@@ -207,11 +202,11 @@ output), which the flow and sign-off time at SS and FF with a 10% derate.
 Port budgets count from the mean register arrival, so
 a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
-300 ps to the latest sink), and the run is not signed off, so balance the
-top against the views of a signed-off run, not against these figures.
-(Run rel-8's views read 205.3-342.0 ps at SS and 260.1 ps of mean
-register arrival; run close-4's, on close-1's placement, 211.5-345.0 ps and
-268.4 ps.)
+300 ps to the latest sink), so the tile is not signed off as a whole; these
+views are of a base that the sign-off command signed off. (Run rel-9's
+views, before the repair, read 209.7-362.0 ps at SS and 267.3 ps of mean
+register arrival, and ``fabric_clk`` 56.4-71.5 ps; run rel-8's 205.3-342.0
+ps and 260.1 ps.)
 
 M7 keep-out and power feed
 --------------------------
@@ -335,8 +330,7 @@ Open items
 * The tile is not signed off as a whole. Run ``rel-11``'s sign-off run
   gives SIGNOFF PASS for the base of the repaired RTL, but the tile's own
   ``check-clocks`` fails on the ``core_clk`` tree, as in every run.
-* The views above are rel-9's, of the RTL before the repair; ``make
-  views`` has not run on rel-11's databases.
+* The ECO revision's views are rel-9's, of the RTL before the repair.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * The ECO revision is not signed off. Run ``rel-9``'s sign-off run of
@@ -351,5 +345,5 @@ Open items
 * The flow does not repeat exactly from run to run: synthesis gives one of
   two netlists (Yosys's ``insbuf`` order), and the layout, the clock
   figures and the insertion delays above differ with it (runs ``rel-9``
-  and ``rel-10``). The views' figures here are rel-9's.
+  and ``rel-10``). The base's view figures here are rel-11's.
 * The timing models cover the ``func`` mode only.

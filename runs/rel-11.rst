@@ -284,5 +284,7 @@ Open at the end of this record
 - The ECO revision: no sign-off run since the repair; its edit, its route
   of every net, the ``[frozen]`` table with ``placement`` and
   ``check-eco-grid`` are not yet judged on a real revision.
-- ``make views`` did not run on this run's databases; the integration
-  notes keep rel-9's views.
+- ``make views`` ran on this run's base after its sign-off (06:07 to
+  06:16, 2 threads, beside the revision's route) and ended without error;
+  the integration notes take its clock insertion figures. The revision has
+  no views of the repaired RTL.
