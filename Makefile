@@ -528,19 +528,20 @@ eco-test-model:
 	python3 -m pytest -v tests/test_zero_modes.py
 
 # The revision's sign-off configuration includes the except list of its
-# [frozen] table, which the ECO's edit writes. Before any edit has run, an
-# empty list lets the configuration be read for the bench alone.
-$(ECO_BUILD)/frozen_except.toml:
+# [frozen] table, which flow/eco_except.tcl writes before each sign-off of
+# the revision (make eco-except). Before any ECO has run, an empty list lets
+# the configuration be read for the bench alone.
+$(ECO_BUILD)/frozen_except_signoff.toml:
 	@mkdir -p $(ECO_BUILD)
-	printf '# Written by make: no ECO edit has run, so nothing is excepted; flow/eco.tcl writes its list here\n[frozen]\nexcept = []\n' > $@
+	printf '# Written by make: no ECO has run, so nothing is excepted; flow/eco_except.tcl writes its list here\n[frozen]\nexcept = []\n' > $@
 
-eco-bench: eco-source $(ECO_BUILD)/frozen_except.toml
+eco-bench: eco-source $(ECO_BUILD)/frozen_except_signoff.toml
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco-bench
 
-eco-function: eco-source eco-test-model $(ECO_BUILD)/frozen_except.toml
+eco-function: eco-source eco-test-model $(ECO_BUILD)/frozen_except_signoff.toml
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/eco-function
 
-eco-validate: $(ECO_BUILD)/frozen_except.toml
+eco-validate: $(ECO_BUILD)/frozen_except_signoff.toml
 	signoff validate $(ECO_CONFIG)
 
 # ECO stages on the base's final database
@@ -612,6 +613,14 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route_repair.odb flow/final.tcl $(SETTIN
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(KLAYOUT_TECH) $(ECO_BUILD)/final.def $@ $(GDS_INPUTS) 2>&1 | tee $(ECO_BUILD)/logs/14_gds.log; exit $${PIPESTATUS[0]}
+
+# The except list of the revision's [frozen] table: the edit's own list
+# (frozen_except.toml) and the base cells that the route fix or route clean
+# stage sized and moved, found by comparing the ECO's route with the route
+# after both stages. Written again before each sign-off of the revision.
+.PHONY: eco-except
+eco-except:
+	$(ECO_ENV) $(OPENROAD) flow/eco_except.tcl -log $(ECO_BUILD)/logs/eco_except.log
 
 # The own checks on the revision's database
 # ECO_ODB can name an earlier stage of the revision while you work on it.
@@ -697,6 +706,7 @@ eco-own-checks:
 # its own checks, then every check of the sign-off run
 .PHONY: signoff-eco
 signoff-eco: $(ECO_BUILD)/final.gds eco-source
+	@$(MAKE) --no-print-directory eco-except || { echo "make signoff-eco: the [frozen] except list could not be written"; exit 1; }
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

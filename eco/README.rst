@@ -136,9 +136,17 @@ c3714d3, which runs with that commit's ``flow/eco.tcl``.
 
 The edit also writes ``frozen_except.toml``: the new flops, which join
 existing clock leaves, and the base cells that it removes or moves. The
-revision's sign-off configuration includes it as the except list of its
-``[frozen]`` table; before any edit has run, ``make`` writes an empty list
-so that the configuration can be read for the bench.
+route fix and route clean stages that follow may size a driver up and
+legalize it with every other cell locked, and a larger cell can then move by
+a site or a row. Before each sign-off of the revision, ``make eco-except``
+(``flow/eco_except.tcl``) writes ``frozen_except_signoff.toml``: the edit's
+list and each base cell whose master changed and which moved between the
+ECO's route (``12_route_raw.odb``) and the route after both stages
+(``12_route_clean.odb``). A base cell that moved without a new master, or a
+macro, is not listed, so the sign-off's placement comparison still fails on
+it. The revision's sign-off configuration includes that file as the except
+list of its ``[frozen]`` table; before any ECO has run, ``make`` writes an
+empty list so that the configuration can be read for the bench.
 
 The report ``reports/eco.txt`` counts the cells added, removed and moved, the
 nets rerouted, and slack before and after on placement estimates.

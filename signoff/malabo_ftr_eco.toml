@@ -1,4 +1,4 @@
-include = ["signoff/malabo_ftr.limits.toml", "build/malabo_ftr_eco/frozen_except.toml"]
+include = ["signoff/malabo_ftr.limits.toml", "build/malabo_ftr_eco/frozen_except_signoff.toml"]
 design = "eco/design.json"
 
 # The patched RTL is the design, and the layout is the base's final database
@@ -27,14 +27,15 @@ name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
 # Macros, cells, clock tree and the grid's upper layers as the base left
-# them. The ECO's edit writes the names of the cells that it adds as clock
-# sinks or removes or moves into build/malabo_ftr_eco/frozen_except.toml,
-# included above as this table's except list.
+# them. flow/eco_except.tcl writes this table's except list into
+# build/malabo_ftr_eco/frozen_except_signoff.toml, included above: the cells
+# that the ECO's edit adds as clock sinks or removes or moves, and the base
+# cells that the route fix or route clean stage sized and moved.
 [frozen]
 start = "build/malabo_ftr/final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "compared with the base's final database: every base cell and macro in its place and none removed (placement), the clock tree's cells, places and sinks (clock_tree), the pins' shapes and order, the outline, the ports, and every wire and via on V7, M8, V8 and M9, which carry only the power grid; excepted are the ECO's own edits, as the edit lists them: the three new ZERO_MODES flops, sinks added to existing core_clk leaves, and the base cells that the edit removes from the changed logic cones or moves. The grid on M1 to V6 shares its layers with signal wires, which the ECO routes anew, and is compared by make check-eco-grid"
+reason = "compared with the base's final database: every base cell and macro in its place and none removed (placement), the clock tree's cells, places and sinks (clock_tree), the pins' shapes and order, the outline, the ports, and every wire and via on V7, M8, V8 and M9, which carry only the power grid; excepted are the ECO round's own edits, as its stages list them: the three new ZERO_MODES flops, sinks added to existing core_clk leaves, the base cells that the edit removes from the changed logic cones or moves, and the base cells that the route fix or route clean stage sized up and legalized off their place (every other cell locked); a base cell that moved without being sized, or a macro, is not excepted. The grid on M1 to V6 shares its layers with signal wires, which the ECO routes anew, and is compared by make check-eco-grid"
 
 # At most 300 standard cells added or moved
 [[goal]]
