@@ -607,9 +607,16 @@ $(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route_clean.odb flow/route_rep
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && $(OPENROAD_ROUTE) flow/route_repair.tcl -log build/$(DESIGN)/logs/12_route_repair.log
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route_repair.odb flow/final.tcl $(SETTINGS) $(SDC)
+# Hold misses that the flavour swaps left, mended by buffers in front of
+# their endpoints and a route of the changed nets. The base's chain does not
+# run this stage: its repair met hold in run rel-11's sign-off.
+$(ECO_BUILD)/12_route_hold.odb: $(ECO_BUILD)/12_route_repair.odb flow/route_hold.tcl flow/route_clean.tcl $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
-	cd $(ECO_STAGE) && FINAL_ROUTE=12_route_repair.odb $(OPENROAD) flow/final.tcl -log build/$(DESIGN)/logs/13_final.log
+	cd $(ECO_STAGE) && $(OPENROAD_ROUTE) flow/route_hold.tcl -log build/$(DESIGN)/logs/12_route_hold.log
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route_hold.odb flow/final.tcl $(SETTINGS) $(SDC)
+	$(eco_stage_folder)
+	cd $(ECO_STAGE) && FINAL_ROUTE=12_route_hold.odb $(OPENROAD) flow/final.tcl -log build/$(DESIGN)/logs/13_final.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(KLAYOUT_TECH) $(ECO_BUILD)/final.def $@ $(GDS_INPUTS) 2>&1 | tee $(ECO_BUILD)/logs/14_gds.log; exit $${PIPESTATUS[0]}
