@@ -13,9 +13,10 @@ The tile is not signed off yet. Every figure below names the run that made it.
 The RTL is frozen at commit 1ff323d, which repairs ``LATENCY_LAST``. Run
 ``rel-11`` built the base of that RTL, and its sign-off run gave SIGNOFF
 PASS: routing, LVS and DRC pass, and setup, hold, slew and capacitance
-pass at every corner. Its own clock check still fails (see Open items). The base's views come from run ``rel-11``. The ECO revision's
-views come from run ``rel-9``, before the repair; that revision is not
-signed off (see Open items).
+pass at every corner. Run ``rel-11e`` built the ECO revision on that
+base, and its sign-off run gave SIGNOFF PASS as well. The tile's own clock
+check still fails on both (see Open items). The base's views come from run
+``rel-11``, the ECO revision's from run ``rel-11e``.
 
 Views
 -----
@@ -301,22 +302,29 @@ macros, power grid, pins and clock tree unchanged, so the outline, pins,
 keep-outs and feed points above hold for both. Its views are made with
 ``make views VIEW_DB=build/malabo_ftr_eco`` (and ``VIEW_DESIGN`` if its top
 cell is renamed), and its own timing models and insertion delays replace
-those above. The views of run ``rel-9``'s ECO revision read, rising edges,
-in ps:
+those above. The views of run ``rel-11e``'s ECO revision (the repaired
+RTL with the patch, view scripts of commit f357248) read, rising edges, in
+ps:
 
 ==================================  ============  ============  ============
-figure (run ``rel-9``, ECO)         SS            TT            FF
+figure (run ``rel-11e``, ECO)       SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                209.7-378.6   155.1-295.9   124.4-251.2
-``core_clk`` mean register arrival  267.5         204.2         169.1
-``fabric_clk`` latency              56.6-71.7     42.9-54.8     35.1-45.3
-setup WNS (estimate)                +2.2          +155.2        +233.2
-hold WNS (estimate)                 +20.9         +9.3          -9.2
+``core_clk`` latency                216.4-366.8   163.5-286.6   130.2-242.4
+``core_clk`` spread                 150.4         123.1         112.2
+``core_clk`` mean register arrival  272.1         208.7         173.5
+``fabric_clk`` latency              76.6-94.0     58.2-71.4     47.6-58.5
+``fabric_clk`` spread               17.4          13.2          10.8
+``fabric_clk`` mean arrival         84.6          64.3          52.7
+setup WNS (estimate)                +2.1          +152.6        +225.5
+hold WNS (estimate)                 +16.9         +9.9          +2.1
 ==================================  ============  ============  ============
 
-The latest ``core_clk`` sink comes 16.6 ps later than the base's at SS,
-on the clock leaf that the new flop joined, and hold misses by 9.2 ps at
-FF inside the register bridge (see Open items).
+The revision keeps the base's clock tree cells and places, but its route
+lays every net again, the clock nets among them, so its ``core_clk``
+arrivals differ from the base's: the latest sink 12.1 ps and the mean
+register arrival 7.5 ps later at SS. Balance the top against the views of
+the revision that it instantiates. (Run rel-9's ECO revision, before the
+repair, read 209.7-378.6 ps at SS and hold -9.2 ps at FF.)
 
 You can tell the revisions apart by software. Write ``CONTROL`` with bit 1
 set and bit 0 (``HOLD``) as you want it, then read it back. The base reads
@@ -327,21 +335,17 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off as a whole. Run ``rel-11``'s sign-off run
-  gives SIGNOFF PASS for the base of the repaired RTL, but the tile's own
-  ``check-clocks`` fails on the ``core_clk`` tree, as in every run.
-* The ECO revision's views are rel-9's, of the RTL before the repair.
+* The tile is not signed off as a whole. The sign-off runs of ``rel-11``
+  and ``rel-11e`` give SIGNOFF PASS for the base and the ECO revision of
+  the repaired RTL, but the tile's own ``check-clocks`` fails on the
+  ``core_clk`` tree of both, as in every run.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
-* The ECO revision is not signed off. Run ``rel-9``'s sign-off run of
-  the revision gives SIGNOFF FAIL: three router shorts in lane 0, hold at
-  FF (-9.2 ps) and clock slew (74.5 ps at TT) on the clock leaf that the
-  new flop joined, and slew on two pins of the zeroing enable's trunk.
-  Its views carry that hold miss. The revision's route now routes every
-  net again, since its route of the changed nets alone stalled on the
-  other netlist that synthesis gives (run ``rel-10``); run ``rel-11``
-  stopped after the revision's edit on the repaired base, so no newer
-  view or sign-off of the revision exists.
+* Hold margins at FF are small: 3.9 ps in the base (run ``rel-11``) and
+  2.1 ps in the ECO revision (run ``rel-11e``), the latter on the scan
+  input that the revision's route hold stage buffered. The chip's flat
+  timing has not been run; time the tile's paths flat at the top before
+  relying on these margins.
 * The flow does not repeat exactly from run to run: synthesis gives one of
   two netlists (Yosys's ``insbuf`` order), and the layout, the clock
   figures and the insertion delays above differ with it (runs ``rel-9``

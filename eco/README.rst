@@ -94,6 +94,18 @@ stage                      what it does
                            every net again on the guides of a global route
                            of the whole revision, with the base's router
                            settings and antenna repair
+``flow/route_fix.tcl``,    the base's route fix (slew), route clean
+``flow/route_clean.tcl``,  (markers, capacitance) and flavour repair, run
+``flow/route_repair.tcl``  in ``build/malabo_ftr_eco/stage``
+``flow/route_hold.tcl``    the revision's own last stage before the final
+                           one: extracts the repaired route, times it at
+                           SS, TT and FF in both modes, puts BUFx2 R cells
+                           in front of each endpoint under 2 ps of hold
+                           slack that keeps 40 ps of setup slack a buffer
+                           at SS, legalizes them with every other cell
+                           locked and routes the changed nets among the
+                           kept wires; the result is kept only with no
+                           marker (``12_route_hold.odb``)
 ``flow/final.tcl``         the base's fill and final stage, run in
                            ``build/malabo_ftr_eco/stage``
 ``flow/gds.py``            the base's GDS stream
@@ -163,7 +175,11 @@ command                                 what it does
 ``make eco``                            the edits and the ECO to global route
                                         (``11_global_route.odb``)
 ``make eco-route``                      detailed route of every net
-``make eco-final``, ``make eco-gds``    fill, final database and GDS
+``make eco-final``, ``make eco-gds``    route fix, route clean, repair,
+                                        route hold, fill, final database
+                                        and GDS
+``make eco-except``                     the except list of the sign-off's
+                                        ``[frozen]`` table
 ``make check-eco-final``                the base's own checks on the
 ``make check-eco-scan-shift``           revision's database, with
 ``make check-eco-x-reset``              ``ECO_ODB`` naming another stage

@@ -108,7 +108,7 @@ ci-17     6a85852, clean        scan [5]_                    --        --       
 fn        0ecfc8d, clean        function checks [42]_        --        --          --         --        --      --
 fz        d26bf54, rel-11 scan  frozen probe [43]_           --        --          --         --        --      --
 rel-11    1ff323d to e9853e6    sign-off, PASS [44]_         +2.1      0.0         +3.9       0         0       9,419.4
-rel-11e   6da5703, rel-11       ECO edit, stopped [45]_      -73.7     --          +9.0       --        --      --
+rel-11e   e9853e6 to f357248    ECO sign-off, PASS [45]_     +2.1      0.0         +2.1       --        0       9,434.1
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -217,8 +217,12 @@ rel-11e   6da5703, rel-11       ECO edit, stopped [45]_      -73.7     --       
    as the route fix and the route clean stage were changed; figures of its
    sixth attempt's sign-off run (flow of e9853e6): SIGNOFF PASS, 29 passed;
    its third attempt's had failed electrical on one capacitance pin
-.. [45] the ECO edit on rel-11's third base; slack on placement estimates
-   as the edit reports it; stopped when its route of every net had begun
+.. [45] the ECO revision on rel-11's base, in that run's folder, four
+   attempts: the edit on rel-11's third base and on its signed-off base,
+   each stopped; the third's sign-off run failed on one scan input's hold
+   (-6.4 ps at FF) and four pending rows under which nothing failed;
+   figures of the fourth's (commit f357248, with the route hold stage):
+   SIGNOFF PASS, 30 passed
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -418,6 +422,10 @@ rel-11    the route fix's route among kept wires stops (DRT-1231) and
           its capacitance limit, whose repeater route among kept wires
           stalls (270); with a route of every net after the repeater the
           base signs off
-rel-11e   the ECO edit on the repaired base: 165 cells added or moved;
-          its except list named the SRAMs (mended)
+rel-11e   the ECO revision of the repaired RTL signs off: its route and
+          its route fix's route of every net end at 0 markers; the route
+          fix's sized inverter that moved joins the [frozen] except list;
+          a route hold stage buffers the one hold miss that flavour swaps
+          could not mend; the [frozen] layers M1 to M7 fail on signal
+          wires alone, so check-eco-grid stays the grid's check
 ========  ==========================================================
