@@ -109,6 +109,8 @@ fn        0ecfc8d, clean        function checks [42]_        --        --       
 fz        d26bf54, rel-11 scan  frozen probe [43]_           --        --          --         --        --      --
 rel-11    1ff323d to e9853e6    sign-off, PASS [44]_         +2.1      0.0         +3.9       0         0       9,419.4
 rel-11e   e9853e6 to f357248    ECO sign-off, PASS [45]_     +2.1      0.0         +2.1       --        0       9,434.1
+rel-r11   f357248, rel-11       release sign-off [46]_       +2.1      0.0         +3.9       0         0       9,419.4
+rel-r11e  f357248, rel-11e      release sign-off [46]_       +2.1      0.0         +2.1       --        0       9,434.1
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -223,6 +225,9 @@ rel-11e   e9853e6 to f357248    ECO sign-off, PASS [45]_     +2.1      0.0      
    (-6.4 ps at FF) and four pending rows under which nothing failed;
    figures of the fourth's (commit f357248, with the route hold stage):
    SIGNOFF PASS, 30 passed
+.. [46] signoff run --release on rel-11's and rel-11e's final databases,
+   side by side at 6 jobs each: base SIGNOFF PASS, 30 passed; ECO
+   revision SIGNOFF PASS, 31 passed
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -428,4 +433,6 @@ rel-11e   the ECO revision of the repaired RTL signs off: its route and
           a route hold stage buffers the one hold miss that flavour swaps
           could not mend; the [frozen] layers M1 to M7 fail on signal
           wires alone, so check-eco-grid stays the grid's check
+rel-r11   the release bars on rel-11's base: SIGNOFF PASS, 30 passed
+rel-r11e  the release bars on rel-11e's revision: SIGNOFF PASS, 31 passed
 ========  ==========================================================

@@ -159,3 +159,29 @@ nets (``_0001_``, ``bank_addresses[12]``, ...), since the ECO routes every
 signal net again. The table cannot tell the grid on those layers from the
 signal wires, so ``check-eco-grid`` stands in for it, as the pending row
 says.
+
+Release bars
+------------
+
+``signoff run signoff/malabo_ftr.toml --release`` and ``signoff run
+signoff/malabo_ftr_eco.toml --release``, each with its own ``--out`` and
+``-j 6``, side by side in the same clone at commit f357248 (10:55 to
+11:31), on rel-11's base and this revision (runs rel-r11 and rel-r11e):
+
+.. code-block:: text
+
+   SIGNOFF PASS malabo_ftr: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+   SIGNOFF PASS malabo_ftr_eco: 31 passed; not applicable: antenna,
+   rebuilt, levels
+
+``record`` compared 21 and 22 figures with ``runs/signoff.csv`` and
+passed.
+
+Open at the end of this record
+------------------------------
+
+- Both revisions' own ``check-clocks`` and ``check-eco-clocks`` fail on the
+  ``core_clk`` tree (pending ``clock_skew``).
+- The ``[frozen]`` table cannot compare the grid on M1 to M7 (pending
+  ``tool:`` row ``eco_grid_below_V7``); ``check-eco-grid`` does.
