@@ -111,6 +111,7 @@ rel-11    1ff323d to e9853e6    sign-off, PASS [44]_         +2.1      0.0      
 rel-11e   e9853e6 to f357248    ECO sign-off, PASS [45]_     +2.1      0.0         +2.1       --        0       9,434.1
 rel-r11   f357248, rel-11       release sign-off [46]_       +2.1      0.0         +3.9       0         0       9,419.4
 rel-r11e  f357248, rel-11e      release sign-off [46]_       +2.1      0.0         +2.1       --        0       9,434.1
+ci-18     3d317c2, clean        scan [5]_                    --        --          --         --        --      --
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -435,4 +436,6 @@ rel-11e   the ECO revision of the repaired RTL signs off: its route and
           wires alone, so check-eco-grid stays the grid's check
 rel-r11   the release bars on rel-11's base: SIGNOFF PASS, 30 passed
 rel-r11e  the release bars on rel-11e's revision: SIGNOFF PASS, 31 passed
+ci-18     the CI's steps pass from a fresh clone with an empty HOME,
+          26 min 50 s with no other run on the machine
 ========  ==========================================================
