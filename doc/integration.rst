@@ -204,10 +204,7 @@ Port budgets count from the mean register arrival, so
 a source register at the top that is clocked at that mean sees the full
 budget. The ``core_clk`` tree misses the tile's own limits (30 ps of skew,
 300 ps to the latest sink), so the tile is not signed off as a whole; these
-views are of a base that the sign-off command signed off. (Run rel-9's
-views, before the repair, read 209.7-362.0 ps at SS and 267.3 ps of mean
-register arrival, and ``fabric_clk`` 56.4-71.5 ps; run rel-8's 205.3-342.0
-ps and 260.1 ps.)
+views are of a base that the sign-off command signed off.
 
 M7 keep-out and power feed
 --------------------------
@@ -259,10 +256,6 @@ leakage                    2.0 mW
 static drop, VDD           1.74% (12.2 mV)
 static drop, VSS           1.97% (13.8 mV)
 =========================  ==================
-
-(Run rel-9, before the repair: 102.9 mW, VDD 1.71%, VSS 1.97%.)
-
-(Run pass-1, on an earlier placement and tree: 107.5 mW, VDD 1.04%.)
 
 The tile's limit is 3% of static drop on each rail, measured from the feed
 points at the bumps. Your drop from the supply to the bumps adds to the
@@ -323,8 +316,7 @@ The revision keeps the base's clock tree cells and places, but its route
 lays every net again, the clock nets among them, so its ``core_clk``
 arrivals differ from the base's: the latest sink 12.1 ps and the mean
 register arrival 7.5 ps later at SS. Balance the top against the views of
-the revision that it instantiates. (Run rel-9's ECO revision, before the
-repair, read 209.7-378.6 ps at SS and hold -9.2 ps at FF.)
+the revision that it instantiates.
 
 You can tell the revisions apart by software. Write ``CONTROL`` with bit 1
 set and bit 0 (``HOLD``) as you want it, then read it back. The base reads

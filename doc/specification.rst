@@ -192,11 +192,11 @@ beat 0 (missing ``tuser``)   until one with ``tuser``
 ===========================  =================================================
 
 A beat with both ``tuser`` and ``tlast`` is always an error and is dropped,
-and in mid-frame it also aborts the frame. A beat 127 with ``tuser`` and
-without ``tlast`` is one error, an early ``tuser``. It counts as one error, also when
-it arrives while the ingest is dropping beats. Beats without ``tuser`` that
-are dropped while the ingest is already dropping (after a reset or after an
-error) are not counted again. Each error adds one to ``ERROR_COUNT``. An aborted frame lets the row transforms in
+and in mid-frame it also aborts the frame. It counts as one error, also when
+it arrives while the ingest is dropping beats. A beat 127 with ``tuser`` and
+without ``tlast`` is one error, an early ``tuser``. Beats without ``tuser``
+that are dropped while the ingest is already dropping (after a reset or
+after an error) are not counted again. Each error adds one to ``ERROR_COUNT``. An aborted frame lets the row transforms in
 flight finish, writes no further bank data, sends no layer beat, and returns
 the sequencer to idle. ``BUSY`` clears once the abort has drained, and
 ``FRAME_COUNT`` does not advance.
@@ -608,6 +608,5 @@ RTL freeze
 
 The RTL is frozen at commit 1ff323d, whose last change starts the
 ``LATENCY_LAST`` count at the beat that the ingest takes as a frame's beat
-127, so that a dropped beat with ``tlast`` starts nothing; the framing test
-failed on the RTL before it. An RTL change needs a reason from a report, a
+127, so that a dropped beat with ``tlast`` starts nothing. An RTL change needs a reason from a report, a
 review finding or a failing test, and its commit message must give it.
