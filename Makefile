@@ -574,20 +574,34 @@ $(ECO_BUILD)/11_global_route.odb: $(ECO_BUILD)/eco_edits.tcl $(ECO_BASE) flow/ec
 $(ECO_BUILD)/12_route_raw.odb: $(ECO_BUILD)/11_global_route.odb flow/eco_route.tcl $(SETTINGS) $(SDC)
 	$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco_route.tcl -log $(ECO_BUILD)/logs/12_route.log
 
-# Repair, fill and write the revision with the base's own stages, run in a
+# The base's stage scripts for the revision, in a copy with the clock wire
+# patch applied: its route fix and route clean keep every clock net's wires
+# but the joined leaves, and the base's own scripts stay as they are
+ECO_FLOW := build/eco/flow
+ECO_FLOW_PATCH := eco/clock_wires.patch
+
+$(ECO_FLOW)/applied: $(ECO_FLOW_PATCH) $(wildcard flow/*)
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_FLOW)
+	cp -r flow/. $(ECO_FLOW)/
+	patch -d $(dir $(ECO_FLOW)) -p1 --forward --no-backup-if-mismatch < $(ECO_FLOW_PATCH)
+	touch $@
+
+# Repair, fill and write the revision with the base's stages, run in a
 # folder where build/malabo_ftr is the revision's build folder
 ECO_STAGE := $(ECO_BUILD)/stage
 define eco_stage_folder
 	rm -rf $(ECO_STAGE)
 	mkdir -p $(ECO_STAGE)/build
-	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CURDIR)/design.json $(ECO_STAGE)/
+	ln -s $(abspath $(ECO_FLOW)) $(ECO_STAGE)/flow
+	ln -s $(CURDIR)/constraints $(CURDIR)/design.json $(ECO_STAGE)/
 	ln -s $(abspath $(ECO_BUILD)) $(ECO_STAGE)/build/$(DESIGN)
 endef
 
 # The base's route fix on the revision's route: slew misses of the new and
 # old nets at every sign-off corner, and the router's last markers, with
 # the revision's route report and its merged guides
-$(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/12_route_raw.odb flow/route_fix.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/12_route_raw.odb $(ECO_FLOW)/applied $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && ROUTE_FIX_RAW_DRC=build/$(DESIGN)/reports/eco_route_drc.rpt \
 		ROUTE_FIX_GUIDE=build/$(DESIGN)/12_route_merged.guide \
@@ -597,24 +611,24 @@ $(ECO_BUILD)/12_route.odb: $(ECO_BUILD)/12_route_raw.odb flow/route_fix.tcl $(SE
 .PHONY: eco-route-repair
 eco-route-repair: $(ECO_BUILD)/12_route_repair.odb
 
-$(ECO_BUILD)/12_route_clean.odb: $(ECO_BUILD)/12_route.odb flow/route_clean.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/12_route_clean.odb: $(ECO_BUILD)/12_route.odb $(ECO_FLOW)/applied $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && ROUTE_FIX_RAW_DRC=build/$(DESIGN)/reports/eco_route_drc.rpt \
 		ROUTE_FIX_GUIDE=build/$(DESIGN)/12_route_merged.guide \
 		$(OPENROAD_ROUTE) flow/route_clean.tcl -log build/$(DESIGN)/logs/12_route_clean.log
 
-$(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route_clean.odb flow/route_repair.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/12_route_repair.odb: $(ECO_BUILD)/12_route_clean.odb $(ECO_FLOW)/applied $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && $(OPENROAD_ROUTE) flow/route_repair.tcl -log build/$(DESIGN)/logs/12_route_repair.log
 
 # Hold misses that the flavour swaps left, mended by buffers in front of
 # their endpoints and a route of the changed nets. The base's chain does not
 # run this stage: its repair met hold in run rel-11's sign-off.
-$(ECO_BUILD)/12_route_hold.odb: $(ECO_BUILD)/12_route_repair.odb flow/route_hold.tcl flow/route_clean.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/12_route_hold.odb: $(ECO_BUILD)/12_route_repair.odb $(ECO_FLOW)/applied $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && $(OPENROAD_ROUTE) flow/route_hold.tcl -log build/$(DESIGN)/logs/12_route_hold.log
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route_hold.odb flow/final.tcl $(SETTINGS) $(SDC)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/12_route_hold.odb $(ECO_FLOW)/applied $(SETTINGS) $(SDC)
 	$(eco_stage_folder)
 	cd $(ECO_STAGE) && FINAL_ROUTE=12_route_hold.odb $(OPENROAD) flow/final.tcl -log build/$(DESIGN)/logs/13_final.log
 
@@ -632,9 +646,9 @@ eco-except:
 # The own checks on the revision's database
 # ECO_ODB can name an earlier stage of the revision while you work on it.
 ECO_ODB ?= $(ECO_BUILD)/final.odb
-ECO_OWN_CHECKS := check-eco-final check-eco-grid check-eco-scan-shift check-eco-x-reset check-eco-clocks
+ECO_OWN_CHECKS := check-eco-final check-eco-grid check-eco-clock-wires check-eco-scan-shift check-eco-x-reset check-eco-clocks
 
-.PHONY: check-eco-final check-eco-grid check-eco-grid-fault check-eco-scan-shift check-eco-scan-shift-fault check-eco-x-reset check-eco-clocks eco-own-checks
+.PHONY: check-eco-final check-eco-grid check-eco-grid-fault check-eco-clock-wires check-eco-clock-wires-fault check-eco-scan-shift check-eco-scan-shift-fault check-eco-x-reset check-eco-clocks eco-own-checks
 
 check-eco-final:
 	CHECK_ODB=$(ECO_ODB) CHAIN_REPORT=$(ECO_BUILD)/reports/scan_chains.txt CHECK_FLOORPLAN=$(ECO_BASE_REPORTS)/floorplan.txt \
@@ -674,6 +688,41 @@ check-eco-grid-fault:
 		diff $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt | grep '^>'; echo "check-eco-grid caught the added stripe"; \
 	else \
 		diff $(ECO_GRID)/base.txt $(ECO_GRID)/fault.txt | head; echo "check-eco-grid failed for another reason"; exit 1; \
+	fi
+
+# The clock wires of the revision against the base's, every shape of every
+# clock net but the leaves that new flops join: signoff's [frozen]
+# clock_tree compares the tree's cells, places and sinks, not its wires
+ECO_CLOCK_WIRES := $(ECO_BUILD)/clock_wires
+
+define eco_clock_wires_compare
+	@mkdir -p $(2)
+	CLOCK_WIRES_BASE=$(ECO_BASE) CLOCK_WIRES_ODB=$(1) CLOCK_WIRES_DIR=$(2) $(OPENROAD) scripts/dump_clock_wires.tcl -log $(2)/dump.log
+	@tail -1 $(2)/base.txt | sed 's/^#/base:/'
+	@tail -1 $(2)/revision.txt | sed 's/^#/revision:/'
+endef
+
+check-eco-clock-wires:
+	$(call eco_clock_wires_compare,$(ECO_ODB),$(ECO_CLOCK_WIRES))
+	@if cmp -s $(ECO_CLOCK_WIRES)/base.txt $(ECO_CLOCK_WIRES)/revision.txt; then \
+		echo "check-eco-clock-wires: the revision's clock wires equal the base's, but for the leaves $$(tr '\n' ' ' < $(ECO_CLOCK_WIRES)/leaves.txt)"; \
+	else \
+		diff $(ECO_CLOCK_WIRES)/base.txt $(ECO_CLOCK_WIRES)/revision.txt | head -20; \
+		echo "check-eco-clock-wires: FAIL, $$(diff $(ECO_CLOCK_WIRES)/base.txt $(ECO_CLOCK_WIRES)/revision.txt | grep -c '^[<>] [^#]') clock wire shapes differ from the base's"; exit 1; \
+	fi
+
+# Seen to fail: one M4 piece added to a clock leaf of the base
+check-eco-clock-wires-fault:
+	@mkdir -p $(ECO_CLOCK_WIRES)/fault
+	CHECK_ODB=$(ECO_BASE) FAULT_ODB=$(ECO_CLOCK_WIRES)/fault/fault.odb $(OPENROAD) tests/faults/extra_clock_wire.tcl
+	$(call eco_clock_wires_compare,$(ECO_CLOCK_WIRES)/fault/fault.odb,$(ECO_CLOCK_WIRES)/fault)
+	@if cmp -s $(ECO_CLOCK_WIRES)/fault/base.txt $(ECO_CLOCK_WIRES)/fault/revision.txt; then \
+		echo "check-eco-clock-wires passed a clock net with an added wire"; exit 1; \
+	elif [ "$$(diff $(ECO_CLOCK_WIRES)/fault/base.txt $(ECO_CLOCK_WIRES)/fault/revision.txt | grep -c '^[<>] [^#]')" = 1 ] && \
+		diff $(ECO_CLOCK_WIRES)/fault/base.txt $(ECO_CLOCK_WIRES)/fault/revision.txt | grep -q '^> clknet_leaf_10_core_clk M4 '; then \
+		diff $(ECO_CLOCK_WIRES)/fault/base.txt $(ECO_CLOCK_WIRES)/fault/revision.txt | grep '^[<>]'; echo "check-eco-clock-wires caught the added clock wire"; \
+	else \
+		diff $(ECO_CLOCK_WIRES)/fault/base.txt $(ECO_CLOCK_WIRES)/fault/revision.txt | head; echo "check-eco-clock-wires failed for another reason"; exit 1; \
 	fi
 
 check-eco-scan-shift:

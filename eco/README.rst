@@ -25,6 +25,10 @@ file                       contents
                            ``zero_modes`` testbench run added
 ``zero_modes_cases.py``    writes ``tests/cases/zero_modes`` from the
                            reference model
+``clock_wires.patch``      the route fix and route clean for the revision,
+                           for ``patch -p1`` on a copy of ``flow/``: they
+                           keep every clock net's wires but the joined
+                           leaves
 =========================  ===================================================
 
 The patch touches four RTL files. The register block holds the bit, the
@@ -90,13 +94,16 @@ stage                      what it does
                            delays new paths that miss hold, legalizes
                            the new cells with every base cell locked and
                            routes the touched nets globally
-``flow/eco_route.tcl``     drops every signal and clock wire and routes
-                           every net again on the guides of a global route
-                           of the whole revision, with the base's router
-                           settings and antenna repair
+``flow/eco_route.tcl``     drops every signal wire and the wires of the
+                           joined clock leaves, and routes those nets again
+                           on the guides of a global route of the whole
+                           revision, with the base's router settings and
+                           antenna repair; every other clock net keeps the
+                           base's wires
 ``flow/route_fix.tcl``,    the base's route fix (slew), route clean
 ``flow/route_clean.tcl``,  (markers, capacitance) and flavour repair, run
-``flow/route_repair.tcl``  in ``build/malabo_ftr_eco/stage``
+``flow/route_repair.tcl``  in ``build/malabo_ftr_eco/stage`` from a copy of
+                           ``flow/`` with ``clock_wires.patch`` applied
 ``flow/route_hold.tcl``    the revision's own last stage before the final
                            one: extracts the repaired route, times it at
                            SS, TT and FF in both modes, puts BUFx2 R cells
@@ -134,17 +141,26 @@ failure of the revision in run rel-9:
   has the smallest half perimeter plus distance; the leaf is routed again
   whole, so a compact leaf keeps its slew and arrivals.
 
+The clock tree is frozen with its wires. The edit writes the leaves that
+the new flops join (``clock_leaves.txt``), and every other clock net keeps
+the base's wires and vias in every later stage: the edit and the route fix
+route again no clock net whose wires cross a new or resized cell, the route
+fix sizes no cell on such a net, and the route sessions give those nets no
+guide, so the router lays the signal nets around them. The base's clock
+wires lie on M2 to M7, clear of the cells' M1 pins. ``make
+check-eco-clock-wires`` compares them with the base's.
+
 After the edit, the stage runs a global route of the whole revision with
 every wire dropped in that session only and the base's layer adjustments,
 and writes its guides (``11_eco_context.guide``); the ECO's detailed route
-routes every signal and clock net on them. Cells, macros, the power grid and
-the clock tree's cells keep their places; the wires are laid anew, as the
-base's own detailed route lays them. A route of the changed nets alone, the
-other nets keeping their wires, converged on one of the two netlists that
-synthesis gives (runs eco-10 and rel-9) and stalled on the other three times
-(runs eco-8 and rel-10, 6,000 to 10,000 markers, nearly all between a
-routed and a kept net); that route is ``flow/eco_route.tcl`` as of commit
-c3714d3, which runs with that commit's ``flow/eco.tcl``.
+routes every signal net and joined leaf on them. Cells, macros, the power
+grid and the clock tree keep their places and wires. A route of the changed
+nets alone, the other signal nets keeping their wires, converged on one of
+the two netlists that synthesis gives (runs eco-10 and rel-9) and stalled on
+the other three times (runs eco-8 and rel-10, 6,000 to 10,000 markers,
+nearly all between a routed and a kept net); that route is
+``flow/eco_route.tcl`` as of commit c3714d3, which runs with that commit's
+``flow/eco.tcl``.
 
 The edit also writes ``frozen_except.toml``: the new flops, which join
 existing clock leaves, and the base cells that it removes or moves. The
@@ -190,6 +206,11 @@ command                                 what it does
                                         on every layer, against the base's
 ``make check-eco-grid-fault``           that check shown failing on one
                                         added M3 stripe piece
+``make check-eco-clock-wires``          every wire and via of every clock
+                                        net of the revision against the
+                                        base's, but for the joined leaves
+``make check-eco-clock-wires-fault``    that check shown failing on one
+                                        added M4 piece of a clock leaf
 ``make signoff-eco``                    the revision to GDS, its own checks
                                         and ``signoff run`` with ``--record``
 ======================================  =====================================

@@ -715,6 +715,19 @@ foreach flop $new_flops {
     puts [format "%s joins chain %d after %s, %.1f um away" [$flop getName] $chain $name [um $distance]]
 }
 
+# Write the joined leaves
+# Every other clock net keeps the base's wires in each later stage of the
+# revision, which reads this file; a joined leaf is routed again with its
+# new sink.
+set clock_leaves [lsort -unique [lmap entry $joined { lindex $entry 4 }]]
+set handle [open $build_dir/clock_leaves.txt w]
+puts $handle [join $clock_leaves "\n"]
+close $handle
+proc kept_clock_net {net} {
+    global clock_leaves
+    return [expr {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_leaves [$net getName]] < 0}]
+}
+
 # Check the chain balance
 set lengths {}
 for {set chain 0} {$chain < 7} {incr chain} {
@@ -1053,7 +1066,9 @@ close $handle
 # A net that keeps its wires keeps no guide in the ECO route, so the router
 # cannot move it off a new cell's pins: the base's route fix left five M2
 # shorts so (run fix-5), and the ECO's one-round route 5,940 markers (run
-# eco-4). Such nets are routed again.
+# eco-4). Such nets are routed again, except the clock nets, whose wires
+# are frozen; the base's clock wires lie on M2 to M7, so the new cells'
+# M1 pins stay free of them.
 set cell_boxes {}
 set halo [dbu 0.05]
 foreach inst [lsort -unique [concat $placed_cells $sized]] {
@@ -1062,15 +1077,18 @@ foreach inst [lsort -unique [concat $placed_cells $sized]] {
                             [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
 }
 set crossing 0
+set kept_crossing 0
 if {[llength $cell_boxes]} {
     foreach name [nets_with_wires_in $cell_boxes {M1 M2 M3}] {
-        if {![dict exists $touched $name]} {
+        if {[kept_clock_net [$block findNet $name]]} {
+            incr kept_crossing
+        } elseif {![dict exists $touched $name]} {
             dict set touched $name 1
             incr crossing
         }
     }
 }
-puts "Routing again $crossing nets whose wires cross the [llength $placed_cells] new or moved cells and the [llength $sized] sized ones"
+puts "Routing again $crossing nets whose wires cross the [llength $placed_cells] new or moved cells and the [llength $sized] sized ones; $kept_crossing clock nets crossing them keep their wires"
 
 # Drop the wires of every touched net and route them globally again
 set rerouted 0
@@ -1078,6 +1096,9 @@ dict for {name unused} $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue
+    }
+    if {[kept_clock_net $net]} {
+        error "the edit touches the clock net $name, which keeps its wires"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -1116,6 +1137,8 @@ puts $report [format "cells_moved_to_quieter_places %d (crossing cost %.0f befor
 puts $report [format "rerouted_nets_in_hot_windows %d holding %.1f um of base wire there" $rerouted_hot_nets [um $rerouted_hot]]
 puts $report "drivers_sized_for_slew [llength $sized] (target $eco_slew_target ps on the placement estimate)"
 puts $report "nets_rerouted $rerouted"
+set kept_clock_nets [llength [lmap net [$block getNets] { if {[kept_clock_net $net]} { set net } else continue }]]
+puts $report "clock_nets_kept $kept_clock_nets ($kept_crossing of them cross new or moved cells), leaves routed again [llength $clock_leaves]: [join $clock_leaves { }]"
 foreach key [dict keys $before] {
     puts $report [format "%s_ps before %.1f after %.1f" $key [dict get $before $key] [dict get $after $key]]
 }
@@ -1128,6 +1151,12 @@ if {$added + $moved > 300} {
     error "the ECO adds or moves [expr {$added + $moved}] cells, over 300"
 }
 
+# Check that every frozen clock net still has the base's wires
+foreach net [$block getNets] {
+    if {[kept_clock_net $net] && [$net getWire] eq "NULL"} {
+        error "the clock net [$net getName] lost its wires in the edit"
+    }
+}
 write_guides $build_dir/11_eco_incremental.guide
 save_stage 11_global_route.odb
 

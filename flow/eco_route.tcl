@@ -2,8 +2,10 @@
 
 # Every signal net of the revision is routed again, on the guides of the
 # ECO stage's global route of the whole revision and with the base's router
-# settings. Cells, macros, the power grid and the clock tree's cells stay as
-# the ECO stage left them; only signal and clock wires are laid anew.
+# settings. The clock nets keep the base's wires, except the leaves that new
+# flops join (clock_leaves.txt from the ECO stage), which are routed again
+# with their new sinks. Cells, macros and the power grid stay as the ECO
+# stage left them.
 #
 # A route of the new and changed nets alone, every other net keeping its
 # wires, converged on one of the two netlists that synthesis gives (runs
@@ -11,8 +13,10 @@
 # 10,092 markers (run eco-8), 6,027 with the incremental global route's
 # guides and 6,601 with guides from a global route of the whole revision
 # (run rel-10), nearly all between a routed net and a kept one. A route of
-# every net on that whole-revision global route is the base's own detailed
-# route, which ended at 0 markers on both netlists.
+# every signal net on that whole-revision global route is the base's own
+# detailed route, which ended at 0 markers on both netlists, and the clock
+# wires that it is laid around are the ones that the base's route was
+# laid with.
 
 source flow/common.tcl
 set build_dir $::env(ECO_BUILD)
@@ -45,10 +49,23 @@ if {$gone} {
     error "$gone nets of $context_guide are not in the database"
 }
 
-# Drop the wires of every signal and clock net
+# Read the joined clock leaves
+set handle [open $build_dir/clock_leaves.txt]
+set clock_leaves [split [string trim [read $handle]] "\n"]
+close $handle
+
+# Drop the wires of every signal net and joined leaf
 set dropped 0
+set kept {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_leaves [$net getName]] < 0} {
+        if {[$net getWire] eq "NULL"} {
+            error "the clock net [$net getName] has no wires to keep"
+        }
+        lappend kept $net
         continue
     }
     if {[$net getWire] ne "NULL"} {
@@ -56,15 +73,21 @@ foreach net [$block getNets] {
         incr dropped
     }
 }
-puts "Dropped the wires of $dropped nets"
+puts "Dropped the wires of $dropped nets; [llength $kept] clock nets keep theirs"
+
+# Clear the kept nets' guides, so that the router leaves their wires
 read_guides $merged
+foreach net $kept {
+    $net clearGuides
+}
 
 # Every net with two pins or more needs a guide, or the router leaves it
 # open without a marker (run fix-3 of the base's route fix: 76 nets)
 set route_nets 0
 set unguided {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         if {[llength [$net getGuides]]} {
             incr route_nets
         } else {
@@ -76,7 +99,7 @@ if {[llength $unguided]} {
     error "[llength $unguided] nets have no guide: [lrange $unguided 0 9]"
 }
 set report [open $report_dir/eco.txt a]
-puts $report "eco_route_nets $route_nets (every signal and clock net, wires dropped on $dropped)"
+puts $report "eco_route_nets $route_nets (every signal net and joined clock leaf, wires dropped on $dropped; [llength $kept] clock nets keep the base's wires)"
 close $report
 puts "Routing $route_nets nets"
 

@@ -35,7 +35,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 start = "build/malabo_ftr/final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "compared with the base's final database: every base cell and macro in its place and none removed (placement), the clock tree's cells, places and sinks (clock_tree), the pins' shapes and order, the outline, the ports, and every wire and via on V7, M8, V8 and M9, which carry only the power grid; excepted are the ECO round's own edits, as its stages list them: the three new ZERO_MODES flops, sinks added to existing core_clk leaves, the base cells that the edit removes from the changed logic cones or moves, and the base cells that the route fix or route clean stage sized up and legalized off their place (every other cell locked); a base cell that moved without being sized, or a macro, is not excepted. The grid on M1 to V6 shares its layers with signal wires, which the ECO routes anew, and is compared by make check-eco-grid"
+reason = "compared with the base's final database: every base cell and macro in its place and none removed (placement), the clock tree's cells, places and sinks (clock_tree), the pins' shapes and order, the outline, the ports, and every wire and via on V7, M8, V8 and M9, which carry only the power grid; excepted are the ECO round's own edits, as its stages list them: the three new ZERO_MODES flops, sinks added to existing core_clk leaves, the base cells that the edit removes from the changed logic cones or moves, and the base cells that the route fix or route clean stage sized up and legalized off their place (every other cell locked); a base cell that moved without being sized, or a macro, is not excepted. The grid on M1 to V6 shares its layers with signal wires, which the ECO routes anew, and is compared by make check-eco-grid; the wires and vias of every clock net, which keep the base's but for the leaves that the new flops join, are compared with the base's by make check-eco-clock-wires"
 
 # At most 300 standard cells added or moved
 [[goal]]
