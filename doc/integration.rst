@@ -13,10 +13,11 @@ The tile is not signed off yet. Every figure below names the run that made it.
 The RTL is frozen at commit 1ff323d, which repairs ``LATENCY_LAST``. Run
 ``rel-11`` built the base of that RTL, and its sign-off run gave SIGNOFF
 PASS: routing, LVS and DRC pass, and setup, hold, slew and capacitance
-pass at every corner. Run ``rel-11e`` built the ECO revision on that
-base, and its sign-off run gave SIGNOFF PASS as well. The tile's own clock
-check still fails on both (see Open items). The base's views come from run
-``rel-11``, the ECO revision's from run ``rel-11e``.
+pass at every corner. Run ``rel-12e`` built the ECO revision on that
+base, keeping its clock wires, and its sign-off run gave SIGNOFF PASS as
+well. The tile's own clock check still fails on both (see Open items). The
+base's views come from run ``rel-11``, the ECO revision's from run
+``rel-12e``.
 
 Views
 -----
@@ -291,32 +292,32 @@ Revisions
 Two revisions are delivered: the base, and the ECO revision, which zeroes the
 piston (0,0) and waffle (8,8) terms of the three layer spectra under
 ``CONTROL.ZERO_MODES``. The ECO revision is built on the routed base with
-macros, power grid, pins and clock tree unchanged, so the outline, pins,
-keep-outs and feed points above hold for both. Its views are made with
-``make views VIEW_DB=build/malabo_ftr_eco`` (and ``VIEW_DESIGN`` if its top
-cell is renamed), and its own timing models and insertion delays replace
-those above. The views of run ``rel-11e``'s ECO revision (the repaired
-RTL with the patch, view scripts of commit f357248) read, rising edges, in
-ps:
+macros, power grid, pins and clock tree unchanged, the clock nets' wires
+included, so the outline, pins, keep-outs and feed points above hold for
+both. Only the two ``core_clk`` leaves that its three new flops join are
+routed again. Its views are made with ``make views
+VIEW_DB=build/malabo_ftr_eco`` (and ``VIEW_DESIGN`` if its top cell is
+renamed), and its own timing models and insertion delays replace those
+above. The views of run ``rel-12e``'s ECO revision (the repaired RTL with
+the patch, view scripts of commit 6e82e88) read, rising edges, in ps:
 
 ==================================  ============  ============  ============
-figure (run ``rel-11e``, ECO)       SS            TT            FF
+figure (run ``rel-12e``, ECO)       SS            TT            FF
 ==================================  ============  ============  ============
-``core_clk`` latency                216.4-366.8   163.5-286.6   130.2-242.4
-``core_clk`` spread                 150.4         123.1         112.2
-``core_clk`` mean register arrival  272.1         208.7         173.5
-``fabric_clk`` latency              76.6-94.0     58.2-71.4     47.6-58.5
-``fabric_clk`` spread               17.4          13.2          10.8
-``fabric_clk`` mean arrival         84.6          64.3          52.7
-setup WNS (estimate)                +2.1          +152.6        +225.5
-hold WNS (estimate)                 +16.9         +9.9          +2.1
+``core_clk`` latency                209.3-353.1   158.9-272.2   127.2-228.1
+``core_clk`` spread                 143.8         113.3         100.9
+``core_clk`` mean register arrival  262.4         199.4         164.4
+``fabric_clk`` latency              76.4-93.3     57.9-70.9     47.3-58.0
+``fabric_clk`` spread               17.0          13.0          10.7
+``fabric_clk`` mean arrival         84.3          64.1          52.5
+setup WNS (estimate)                +2.1          +157.1        +228.9
+hold WNS (estimate)                 +15.8         +9.6          +2.3
 ==================================  ============  ============  ============
 
-The revision keeps the base's clock tree cells and places, but its route
-lays every net again, the clock nets among them, so its ``core_clk``
-arrivals differ from the base's: the latest sink 12.1 ps and the mean
-register arrival 7.5 ps later at SS. Balance the top against the views of
-the revision that it instantiates.
+The revision's clock arrivals are within 2.2 ps of the base's, and earlier:
+its signal wires are routed again beside the same clock wires, and the
+clock nets' extracted capacitance is 0.9% lower. Balance the top against
+the views of the revision that it instantiates.
 
 You can tell the revisions apart by software. Write ``CONTROL`` with bit 1
 set and bit 0 (``HOLD``) as you want it, then read it back. The base reads
@@ -327,15 +328,14 @@ at frame start and the next frame would otherwise be zeroed.
 Open items
 ----------
 
-* The tile is not signed off as a whole. The sign-off runs of ``rel-11``
-  and ``rel-11e`` give SIGNOFF PASS for the base and the ECO revision of
+* The tile is not signed off as a whole. The sign-off runs of ``rel-12``
+  and ``rel-12e`` give SIGNOFF PASS for the base and the ECO revision of
   the repaired RTL, but the tile's own ``check-clocks`` fails on the
   ``core_clk`` tree of both, as in every run.
 * The ``core_clk`` tree misses its skew and latency limits, which moves every
   insertion delay above when it is rebuilt.
 * Hold margins at FF are small: 3.9 ps in the base (run ``rel-11``) and
-  2.1 ps in the ECO revision (run ``rel-11e``), the latter on the scan
-  input that the revision's route hold stage buffered. The chip's flat
+  2.3 ps in the ECO revision (run ``rel-12e``). The chip's flat
   timing has not been run; time the tile's paths flat at the top before
   relying on these margins.
 * The flow does not repeat exactly from run to run: synthesis gives one of

@@ -593,15 +593,18 @@ Build
 The base RTL stays frozen, and ``make`` applies the ECO as a patch to a copy
 of the sources (``eco/``). The layout of the revision is the base's final
 database with the new logic copied in by ``flow/eco.tcl``. Macro placement,
-power grid and clock tree are kept, the new flops join existing
-``core_clk`` leaves and an existing scan chain, and at most 300 cells are
-added or moved. ``signoff/malabo_ftr_eco.toml`` signs the revision off
-against the same limits as the base.
+the power grid and the clock tree are kept, the clock tree with its wires,
+and the new flops join existing ``core_clk`` leaves and an existing scan
+chain. Only the leaves that they join are routed again, and the signal
+nets are routed around the other clock wires. At most 300 cells are added
+or moved. ``signoff/malabo_ftr_eco.toml`` signs the revision off against
+the same limits as the base.
 
-On the final database of run pass-1, run eco-1 added 149 cells and moved
-none: 140 copied gates, the three flops, four buffers for the flag's fanout
-of 96 and two hold buffers. It removed 14 gates that no longer drove
-anything.
+On the final database of run rel-11, run rel-12e added 164 cells: 141
+copied gates, the three flops on two leaves, four buffers for the flag's
+fanout of 96 and 16 repeaters on long new nets. It moved 2 base cells, one
+in the edit and one that the route fix sized up, and removed 12 gates that
+no longer drove anything.
 
 RTL freeze
 ----------

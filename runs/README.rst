@@ -112,6 +112,8 @@ rel-11e   e9853e6 to f357248    ECO sign-off, PASS [45]_     +2.1      0.0      
 rel-r11   f357248, rel-11       release sign-off [46]_       +2.1      0.0         +3.9       0         0       9,419.4
 rel-r11e  f357248, rel-11e      release sign-off [46]_       +2.1      0.0         +2.1       --        0       9,434.1
 ci-18     3d317c2, clean        scan [5]_                    --        --          --         --        --      --
+rel-12    6e82e88, rel-11       sign-off, PASS [47]_         +2.1      0.0         +3.9       0         0       9,419.4
+rel-12e   6e82e88, rel-11       ECO sign-off, PASS [47]_     +2.1      0.0         +2.3       --        0       9,434.0
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -229,6 +231,11 @@ ci-18     3d317c2, clean        scan [5]_                    --        --       
 .. [46] signoff run --release on rel-11's and rel-11e's final databases,
    side by side at 6 jobs each: base SIGNOFF PASS, 30 passed; ECO
    revision SIGNOFF PASS, 31 passed
+.. [47] one make signoff from a fresh clone whose build folder held
+   rel-11's base, every base stage up to date: base SIGNOFF PASS, 29
+   passed, on rel-11's database; the ECO revision built on it with the
+   clock wires kept, SIGNOFF PASS, 30 passed; check-clocks and
+   check-eco-clocks fail (pending clock_skew)
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -438,4 +445,8 @@ rel-r11   the release bars on rel-11's base: SIGNOFF PASS, 30 passed
 rel-r11e  the release bars on rel-11e's revision: SIGNOFF PASS, 31 passed
 ci-18     the CI's steps pass from a fresh clone with an empty HOME,
           26 min 50 s with no other run on the machine
+rel-12    one make signoff: the base signs off again on rel-11's
+          database, and the ECO revision, whose route keeps every clock
+          net's wires but the 2 joined leaves, signs off; the new clock
+          wire check fails on rel-11e's revision and passes on this one
 ========  ==========================================================
