@@ -114,6 +114,7 @@ rel-r11e  f357248, rel-11e      release sign-off [46]_       +2.1      0.0      
 ci-18     3d317c2, clean        scan [5]_                    --        --          --         --        --      --
 rel-12    6e82e88, rel-11       sign-off, PASS [47]_         +2.1      0.0         +3.9       0         0       9,419.4
 rel-12e   6e82e88, rel-11       ECO sign-off, PASS [47]_     +2.1      0.0         +2.3       --        0       9,434.0
+ci-19     6e82e88, clean        scan [5]_                    --        --          --         --        --      --
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -449,4 +450,6 @@ rel-12    one make signoff: the base signs off again on rel-11's
           database, and the ECO revision, whose route keeps every clock
           net's wires but the 2 joined leaves, signs off; the new clock
           wire check fails on rel-11e's revision and passes on this one
+ci-19     the CI's steps pass from a fresh clone with an empty HOME,
+          17 min 29 s with no other run on the machine
 ========  ==========================================================
