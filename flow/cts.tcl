@@ -7,6 +7,11 @@ source flow/common.tcl
 # gone, and repair_design then stops (ORD-2018). On the saved tree, a new
 # session repairs cleanly, so the stage runs this script twice.
 set part [expr {[info exists ::env(CTS_PART)] ? $::env(CTS_PART) : "tree"}]
+
+# A port register further than this from the register mean at SS, on the
+# placement estimate, is hung on a leaf nearer the mean (ps). Sign-off's
+# window is 50 ps on the routed tree.
+set port_tolerance 10.0
 if {$part eq "tree"} {
     set stage_start [clock seconds]
     read_corner_libraries
@@ -138,6 +143,79 @@ if {$part eq "tree"} {
             [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
     }
     report_branches "Core clock after the tree builder" $gates
+
+    # The core clock's port registers' clock pins
+    # A register counts when its D pin is reached from a budgeted input, or
+    # its output reaches a budgeted output, through any combinational logic
+    # (814 registers in the repaired RTL, the count that sign-off gives).
+    # Macros, clock gates and latches end the search without counting.
+    proc core_port_registers {} {
+        set block [ord::get_db_block]
+        set found [dict create]
+        set seen [dict create]
+        set forward {}
+        set backward {}
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set name [$bterm getName]
+            if {[$bterm getIoType] eq "INPUT" && ([string match s_slope_t* $name] || $name eq "m_layer_tready")} {
+                lappend forward $net
+            } elseif {[$bterm getIoType] eq "OUTPUT" && ([string match m_layer_t* $name] || $name eq "s_slope_tready")} {
+                lappend backward $net
+            }
+        }
+        foreach {direction pending} [list forward $forward backward $backward] {
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                if {[dict exists $seen $direction,[$net getId]]} {
+                    continue
+                }
+                dict set seen $direction,[$net getId] 1
+                foreach iterm [$net getITerms] {
+                    if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [regexp {^(ICG|DHL|DLL)} [$master getName]]} {
+                        continue
+                    }
+                    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                        if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
+                            dict set found [$inst getName] [$inst findITerm CLK]
+                        }
+                        continue
+                    }
+                    foreach next [$inst getITerms] {
+                        if {($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                            lappend pending [$next getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {![dict size $found]} {
+            error "no port register found on the core clock"
+        }
+        return [dict values $found]
+    }
+
+    # Report the port registers' spread about a target, the register mean
+    proc report_port_registers {title iterms target} {
+        global port_tolerance
+        set offsets [lsort -real [lmap iterm $iterms { expr {[late_arrival $iterm] - $target} }]]
+        set outside 0
+        foreach offset $offsets {
+            if {abs($offset) > $port_tolerance} {
+                incr outside
+            }
+        }
+        puts [format "%s (SS, late): %d registers, %+.1f to %+.1f ps from the mean %.1f ps, %d beyond %.1f ps" \
+            $title [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $target $outside $port_tolerance]
+    }
 
     # Put a clock buffer between a tree net and a clock pin
     proc insert_clock_buffer {pin net master name x y} {
@@ -447,6 +525,51 @@ if {$part eq "tree"} {
     }
     estimate_parasitics -placement
     report_branches "Core clock balanced" $gates
+
+    # Bring each port register to the register mean
+    # Sign-off holds every register on a path from a budgeted input or to a
+    # budgeted output, through any logic, within 5% of the period (50 ps) of
+    # the register mean at every corner, since the port budgets count from
+    # that mean. Leaf sizing balances each leaf's mean, not its pins, so a
+    # port register can sit on a leaf that is early or late as a whole, or at
+    # the far end of its leaf's wire. Each core_clk port register more than
+    # port_tolerance ps from the mean is hung on the leaf of its own branch,
+    # within register_reach, that brings its clock pin nearest the mean; the
+    # three leaves nearest in arrival are tried. A register behind a clock
+    # gate stays behind that gate.
+    set port_registers [core_port_registers]
+    set port_tops [dict create]
+    foreach top $tops {
+        foreach iterm [register_pins_below $top] {
+            dict set port_tops [[$iterm getInst] getName] $top
+        }
+    }
+    set target [mean_arrival [all_core_registers]]
+    report_port_registers "Port registers before balancing" $port_registers $target
+    set leaf_candidates [dict create]
+    set port_moves 0
+    foreach iterm $port_registers {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $port_tops $name]} {
+            error "port register $name is on no branch of the core clock tree"
+        }
+        if {abs([late_arrival $iterm] - $target) <= $port_tolerance} {
+            continue
+        }
+        set top [dict get $port_tops $name]
+        if {![dict exists $leaf_candidates $top]} {
+            dict set leaf_candidates $top [tap_candidates [lmap leaf [leaf_buffers [tree_nets $top]] { [$leaf findITerm Y] getNet }]]
+        }
+        set old_net [$iterm getNet]
+        hang_clock_pin $iterm $target [dict get $leaf_candidates $top] {} {} $register_reach 0 1
+        if {[$iterm getNet] ne $old_net} {
+            incr port_moves
+        }
+    }
+    estimate_parasitics -placement
+    puts "Moved $port_moves port registers to other leaves"
+    report_port_registers "Port registers balanced" $port_registers [mean_arrival [all_core_registers]]
+    report_branches "Core clock with the port registers balanced" $gates
 
     # Remove tree buffers that drive nothing
     # A gate or leaf that moved can leave its former driver without a load.

@@ -2,13 +2,13 @@
 #
 # The table keeps the base's placement: no base cell may move or go. The
 # ECO's edit lists its own changes to base cells in frozen_except.toml (new
-# flops, removed and moved cells). The route fix and route clean stages that
-# follow the ECO's route may size a driver up and legalize it with every
-# other cell locked; a larger cell that no longer fits in its place then
-# moves by a site or a row. Those cells are the round's own edits too. This
-# script compares the route as the ECO route left it (12_route_raw.odb) with
-# the route after both stages (12_route_clean.odb), and lists each base cell
-# whose master changed and which moved between them. A base cell that moved
+# flops, removed and moved cells). The route fix, route clean and route hold
+# stages that follow the ECO's route may size a cell up and legalize it with
+# every other cell locked; a larger cell that no longer fits in its place
+# then moves by a site or a row. Those cells are the round's own edits too.
+# This script compares the route as the ECO route left it (12_route_raw.odb)
+# with the route after those stages (12_route_hold.odb), and lists each base
+# cell whose master changed and which moved between them. A base cell that moved
 # without a new master, or a macro, is not listed, so the sign-off's
 # placement comparison still fails on it. It writes frozen_except_signoff.toml,
 # which the revision's sign-off configuration includes.
@@ -55,7 +55,7 @@ if {[string trim [regsub -all {"((?:[^"\\]|\\.)*)"|,|\s} $body ""]] ne ""} {
 
 set base [places [open_block $eco_base]]
 set routed [places [open_block $eco_build/12_route_raw.odb]]
-set cleaned [places [open_block $eco_build/12_route_clean.odb]]
+set cleaned [places [open_block $eco_build/12_route_hold.odb]]
 
 # Base cells that a stage after the route sized and moved
 set resized_moved {}
@@ -88,8 +88,8 @@ proc toml_strings {names} {
 set out $eco_build/frozen_except_signoff.toml
 set handle [open $out.partial w]
 puts $handle "# Written by flow/eco_except.tcl: the edit's list (frozen_except.toml,"
-puts $handle "# [llength $edit_names] names) and the base cells that the route fix or route clean"
-puts $handle "# stage sized and moved ([llength $resized_moved]); signoff/malabo_ftr_eco.toml includes it"
+puts $handle "# [llength $edit_names] names) and the base cells that the route fix, route clean or"
+puts $handle "# route hold stage sized and moved ([llength $resized_moved]); signoff/malabo_ftr_eco.toml includes it"
 puts $handle "\[frozen\]"
 puts $handle "except = [toml_strings [concat $edit_names $resized_moved]]"
 close $handle

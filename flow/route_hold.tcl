@@ -1,27 +1,33 @@
-# Last hold misses after the post-route repair, as an ECO of the routed database
+# Last setup and hold misses after the post-route repair, as an ECO of the
+# routed database
 #
-# The post-route repair mends hold by flavour alone: on a missing path it
-# slows the data path's cells to the slowest flavour (R). Where every cell
-# of the path already is R, a miss stays: in the ECO revision of the repaired
-# RTL (run rel-11e), u_bank_write_crossbar/bank_chip_enable[2] to the scan
-# input of g_lane[1].u_lane/adder_b[169], through two R hold buffers, missed
-# by 6.4 ps at FF in both modes. This stage, in sessions of its own:
+# The post-route repair mends setup and hold by flavour alone. Where every
+# cell of a setup path is already SL, or every cell of a hold path already
+# R, a miss stays: in the ECO revision of the repaired RTL (run rel-11e),
+# u_bank_write_crossbar/bank_chip_enable[2] to the scan input of
+# g_lane[1].u_lane/adder_b[169], through two R hold buffers, missed by 6.4 ps
+# at FF in both modes. This stage, in sessions of its own:
 #   probe  extracts the repaired route once, then times it at SS, TT and FF
 #          in the func and shift modes, one corner and mode a session, and
 #          lists the endpoints under route_hold_target ps of hold slack, and
 #          at SS the setup slack of every endpoint
-#   edit   puts a chain of hold_buffer cells in front of each such endpoint
-#          pin, one for each hold_buffer_ps of slack missing, where the
-#          endpoint keeps route_hold_setup_reserve ps of setup slack at SS
-#          for each buffer; places them at the pin, legalizes them with
-#          every other cell locked, and routes the changed nets globally
+#   size   where an endpoint has under route_setup_floor ps of setup slack
+#          at SS, times the extracted route at SS in the func mode and lets
+#          the resizer size up the combinational cells of those paths alone
+#          (every other cell don't-touch), for route_setup_margin ps
+#   edit   swaps the sized cells' masters; puts a chain of hold_buffer cells
+#          in front of each hold endpoint pin, one for each hold_buffer_ps of
+#          slack missing, where the endpoint keeps route_hold_setup_reserve
+#          ps of setup slack at SS for each buffer; places the buffers at the
+#          pin, legalizes the new and sized cells with every other cell
+#          locked, and routes the changed nets globally
 #   route  routes the changed nets in their grown guides with route clean's
 #          route session, every other net keeping its wires; the result is
 #          kept only if it ends with no marker, no antenna violation and no
 #          net without wires
-# A route without hold misses, or whose buffers' route is not kept, is
-# copied as it is, and the sign-off shows the miss. It reads
-# 12_route_repair.odb and writes 12_route_hold.odb.
+# A route without misses, or whose edits' route is not kept, is copied as
+# it is, and the sign-off shows the misses. It reads 12_route_repair.odb and
+# writes 12_route_hold.odb.
 
 source flow/common.tcl
 set mode [expr {[info exists ::env(ROUTE_HOLD_MODE)] ? $::env(ROUTE_HOLD_MODE) : "main"}]
@@ -30,6 +36,14 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # to 15.6 ps in the repaired base's sign-off reports
 set hold_buffer_ps 10.0
 set setup_list_ps 200.0
+# Setup: endpoints under route_setup_floor ps at SS after the flavour swaps
+# are sized for route_setup_margin ps, which leaves room for the route of
+# the sized cells' nets and for sign-off's own extraction (the repair's
+# 2 ps target read +2.0 to +2.1 ps at sign-off in runs rel-11 and rel-12e)
+set route_setup_floor 1.0
+set route_setup_margin 6.0
+set setup_size_passes 10
+set setup_size_list $report_dir/route_setup_sizes.txt
 set probe_spef $build_dir/12_route_hold_probe.spef
 set modes {func shift}
 
@@ -97,6 +111,85 @@ if {$mode eq "probe"} {
     exit
 }
 
+# Size: the combinational cells of the paths under route_setup_floor at SS,
+# each sized up by the resizer on the extracted wires; writes a line
+# "instance master" for each cell whose master changed
+if {$mode eq "size"} {
+    read_libraries SS
+    read_db $build_dir/12_route_repair.odb
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use
+    read_spef $probe_spef
+    set ::clock_tree_built 1
+    read_constraints constraints/malabo_ftr_func.sdc
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $route_setup_floor \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        lappend endpoints [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+        # The path's pins run from the endpoint back to the clock source;
+        # the data path ends at the launching register's clock pin
+        foreach pin [[$path_end path] pins] {
+            if {[string match */CLK [get_full_name $pin]]} {
+                break
+            }
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+                continue
+            }
+            dict set cells [get_full_name $cell] [list $cell $master]
+        }
+    }
+    foreach entry $endpoints {
+        puts [format "Setup at SS before sizing: %s %.2f ps" {*}$entry]
+    }
+    if {![llength $endpoints]} {
+        # The misses are in the shift mode alone, which this session does not size
+        puts "No endpoint under $route_setup_floor ps of setup slack at SS in the func mode; nothing sized"
+        close [open $setup_size_list w]
+        exit
+    }
+    if {![dict size $cells]} {
+        error "[llength $endpoints] endpoints under $route_setup_floor ps of setup slack, but no combinational cell on their paths"
+    }
+    # Only the paths' own cells may change
+    set_dont_touch [get_cells *]
+    foreach entry [dict values $cells] {
+        unset_dont_touch [lindex $entry 0]
+    }
+    # The resizer calls the global router back, which needs an incremental
+    # session open (run rel-4); it is never routed here
+    global_route -start_incremental
+    repair_timing -setup -sequence sizeup -setup_margin $route_setup_margin -max_passes $setup_size_passes \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+    foreach entry $endpoints {
+        set pin [lindex $entry 0]
+        puts [format "Setup at SS after sizing, wires of the sized cells estimated: %s %.2f ps" $pin \
+            [get_property [get_pins $pin] slack_max]]
+    }
+    set handle [open $setup_size_list.partial w]
+    dict for {name entry} $cells {
+        lassign $entry cell master
+        set now [get_property $cell ref_name]
+        if {$now ne $master} {
+            puts $handle [list $name $now]
+            puts "Sized $name from $master to $now"
+        }
+    }
+    close $handle
+    file rename -force $setup_size_list.partial $setup_size_list
+    exit
+}
+
 # Main: extract, then the six timing sessions, three at a time
 file delete -force $probe_spef
 exec env ROUTE_HOLD_MODE=extract openroad -no_init -no_splash -threads $threads -exit \
@@ -141,13 +234,41 @@ foreach sdc_mode $modes {
         close $handle
     }
 }
-if {![dict size $worst_hold]} {
+# Setup misses that the flavour swaps left, in either mode at SS
+set setup_misses 0
+dict for {pin slack} $setup_slack {
+    if {$slack < $route_setup_floor} {
+        puts "Setup at SS: $pin $slack ps"
+        incr setup_misses
+    }
+}
+set sizes {}
+file delete -force $setup_size_list
+if {$setup_misses} {
+    exec env ROUTE_HOLD_MODE=size openroad -no_init -no_splash -threads $threads -exit flow/route_hold.tcl \
+        -log $build_dir/logs/12_route_hold_size.log >@ stdout 2>@ stderr
+    if {![file exists $setup_size_list]} {
+        error "the sizing session wrote no list ($setup_size_list): see its log"
+    }
+    set handle [open $setup_size_list]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {$line ne ""} {
+            if {[llength $line] != 2} {
+                error "$setup_size_list: line not read: $line"
+            }
+            lappend sizes $line
+        }
+    }
+    close $handle
+    puts "$setup_misses endpoints under $route_setup_floor ps of setup slack at SS; the resizer sized [llength $sizes] cells"
+}
+if {![dict size $worst_hold] && ![llength $sizes]} {
     copy_stage 12_route_repair.odb 12_route_hold.odb
-    puts "No endpoint under $route_hold_target ps of hold slack at any corner; wrote 12_route_hold.odb"
+    puts "No endpoint under $route_hold_target ps of hold slack at any corner, and no cell sized for setup; wrote 12_route_hold.odb"
     exit
 }
 
-# Edit: buffer chains in front of the missing endpoints
+# Edit: sized cells, and buffer chains in front of the hold endpoints
 open_stage 12_route_repair.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -157,9 +278,34 @@ if {$master eq "NULL"} {
 }
 global_route -start_incremental
 set touched [dict create]
-set buffers {}
+set edited_cells {}
 set index 0
 set report [open $report_dir/route_hold.txt w]
+foreach entry $sizes {
+    lassign $entry name new_name
+    set inst [find_inst $block $name]
+    set new_master [$db findMaster $new_name]
+    if {$inst eq "NULL" || $new_master eq "NULL"} {
+        error "cannot size $name to $new_name"
+    }
+    set old_name [[$inst getMaster] getName]
+    if {![$inst swapMaster $new_master]} {
+        error "$name did not take $new_name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            error "sized cell $name is on the clock net [$net getName]"
+        }
+        dict set touched [$net getName] 1
+    }
+    lappend edited_cells $inst
+    puts $report "sized $name from $old_name to $new_name for setup"
+    puts "Sized $name from $old_name to $new_name"
+}
 dict for {pin slack} $worst_hold {
     set count [expr {int(ceil(($route_hold_target - $slack) / $hold_buffer_ps))}]
     set setup [expr {[dict exists $setup_slack $pin] ? [dict get $setup_slack $pin] : $setup_list_ps}]
@@ -193,7 +339,7 @@ dict for {pin slack} $worst_hold {
         [$buffer findITerm Y] connect $out_net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        lappend buffers $buffer
+        lappend edited_cells $buffer
         dict set touched [$out_net getName] 1
         set feed $out_net
     }
@@ -202,16 +348,16 @@ dict for {pin slack} $worst_hold {
     puts "Buffered $pin (hold $slack ps, setup $setup ps at SS) with $count $hold_buffer"
 }
 close $report
-if {![llength $buffers]} {
+if {![llength $edited_cells]} {
     copy_stage 12_route_repair.odb 12_route_hold.odb
-    puts "No hold miss that this stage mends; wrote 12_route_hold.odb"
+    puts "No miss that this stage mends; wrote 12_route_hold.odb"
     exit
 }
 
-# Legalize the buffers with every other cell locked
+# Legalize the new and sized cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $edited_cells $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -222,7 +368,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 connect_supplies
-foreach buffer $buffers {
+foreach buffer $edited_cells {
     lassign [$buffer getLocation] x y
     puts "[$buffer getName] at ([um $x], [um $y]) um"
 }
@@ -250,8 +396,8 @@ lassign [string trim [read $handle]] markers antenna unrouted
 close $handle
 if {$markers == 0 && $antenna == 0 && $unrouted == 0} {
     copy_stage 12_route_hold_route.odb 12_route_hold.odb
-    puts "Kept the hold buffers' route ([llength $buffers] buffers, [dict size $touched] nets); wrote 12_route_hold.odb"
+    puts "Kept the edits' route ([llength $sizes] cells sized, [expr {[llength $edited_cells] - [llength $sizes]}] buffers, [dict size $touched] nets); wrote 12_route_hold.odb"
 } else {
     copy_stage 12_route_repair.odb 12_route_hold.odb
-    puts "The hold buffers' route left $markers markers, $antenna antenna violations and $unrouted nets without wires; the route stays without them, its hold misses too"
+    puts "The edits' route left $markers markers, $antenna antenna violations and $unrouted nets without wires; the route stays without them, its setup and hold misses too"
 }

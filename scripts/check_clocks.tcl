@@ -168,9 +168,12 @@ verdict "clock pins" [expr {![llength $unclocked]}] [expr {[llength $unclocked] 
 
 # Find the registers behind one interface's ports
 # A flop counts when its D pin is reached from an input, or its output
-# reaches an output, through buffers and inverters only.
+# reaches an output, through any combinational logic, as sign-off counts
+# the registers on port paths; macros, clock gates and latches end the
+# search without counting.
 proc port_registers {patterns} {
     set found [dict create]
+    set seen [dict create]
     foreach bterm [[ord::get_db_block] getBTerms] {
         set matched 0
         foreach pattern $patterns {
@@ -185,6 +188,10 @@ proc port_registers {patterns} {
         set pending [list [$bterm getNet]]
         while {[llength $pending]} {
             set pending [lassign $pending net]
+            if {[dict exists $seen $input,[$net getId]]} {
+                continue
+            }
+            dict set seen $input,[$net getId] 1
             foreach iterm [$net getITerms] {
                 if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
                     continue
@@ -195,7 +202,7 @@ proc port_registers {patterns} {
                     if {!$input || [[$iterm getMTerm] getName] eq "D"} {
                         dict set found [$inst getName] 1
                     }
-                } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                } elseif {![[$inst getMaster] isBlock] && ![regexp {^(ICG|DHL|DLL)} $master]} {
                     foreach next [$inst getITerms] {
                         if {($input ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
                             lappend pending [$next getNet]
