@@ -8,9 +8,8 @@ source flow/common.tcl
 # session repairs cleanly, so the stage runs this script twice.
 set part [expr {[info exists ::env(CTS_PART)] ? $::env(CTS_PART) : "tree"}]
 
-# A port register further than this from the register mean at SS, on the
-# placement estimate, is hung on a leaf nearer the mean (ps). Sign-off's
-# window is 50 ps on the routed tree.
+# The port registers' report counts those further than this from the
+# register mean at SS on the placement estimate (ps)
 set port_tolerance 10.0
 if {$part eq "tree"} {
     set stage_start [clock seconds]
@@ -526,51 +525,6 @@ if {$part eq "tree"} {
     estimate_parasitics -placement
     report_branches "Core clock balanced" $gates
 
-    # Bring each port register to the register mean
-    # Sign-off holds every register on a path from a budgeted input or to a
-    # budgeted output, through any logic, within 5% of the period (50 ps) of
-    # the register mean at every corner, since the port budgets count from
-    # that mean. Leaf sizing balances each leaf's mean, not its pins, so a
-    # port register can sit on a leaf that is early or late as a whole, or at
-    # the far end of its leaf's wire. Each core_clk port register more than
-    # port_tolerance ps from the mean is hung on the leaf of its own branch,
-    # within register_reach, that brings its clock pin nearest the mean; the
-    # three leaves nearest in arrival are tried. A register behind a clock
-    # gate stays behind that gate.
-    set port_registers [core_port_registers]
-    set port_tops [dict create]
-    foreach top $tops {
-        foreach iterm [register_pins_below $top] {
-            dict set port_tops [[$iterm getInst] getName] $top
-        }
-    }
-    set target [mean_arrival [all_core_registers]]
-    report_port_registers "Port registers before balancing" $port_registers $target
-    set leaf_candidates [dict create]
-    set port_moves 0
-    foreach iterm $port_registers {
-        set name [[$iterm getInst] getName]
-        if {![dict exists $port_tops $name]} {
-            error "port register $name is on no branch of the core clock tree"
-        }
-        if {abs([late_arrival $iterm] - $target) <= $port_tolerance} {
-            continue
-        }
-        set top [dict get $port_tops $name]
-        if {![dict exists $leaf_candidates $top]} {
-            dict set leaf_candidates $top [tap_candidates [lmap leaf [leaf_buffers [tree_nets $top]] { [$leaf findITerm Y] getNet }]]
-        }
-        set old_net [$iterm getNet]
-        hang_clock_pin $iterm $target [dict get $leaf_candidates $top] {} {} $register_reach 0 1
-        if {[$iterm getNet] ne $old_net} {
-            incr port_moves
-        }
-    }
-    estimate_parasitics -placement
-    puts "Moved $port_moves port registers to other leaves"
-    report_port_registers "Port registers balanced" $port_registers [mean_arrival [all_core_registers]]
-    report_branches "Core clock with the port registers balanced" $gates
-
     # Remove tree buffers that drive nothing
     # A gate or leaf that moved can leave its former driver without a load.
     set removed 0
@@ -618,6 +572,13 @@ if {$part eq "tree"} {
     detailed_placement
     estimate_parasitics -placement
     report_branches "Core clock legalized" $gates
+
+    # Report the port registers' spread
+    # Sign-off holds every register on a path from a budgeted input or to a
+    # budgeted output within 5% of the period (50 ps) of the register mean at
+    # every corner, on the routed tree; here it is read on the placement
+    # estimate.
+    report_port_registers "Port registers" [core_port_registers] [mean_arrival [all_core_registers]]
 
     # Save the built tree and repair it in a new session
     write_db $build_dir/10_cts_tree.odb

@@ -297,17 +297,21 @@ foreach clock [dict keys $limits] {
     # Only their clock is judged here, because the sign-off's clocks check
     # holds their arrival to the register mean.
     set offsets {}
+    set named {}
     set missing 0
     foreach inst [port_registers [dict get $port_patterns $clock]] {
         if {[dict exists $by_instance $inst]} {
             lappend offsets [expr {[dict get $by_instance $inst] - $mean}]
+            lappend named [list [lindex $offsets end] $inst]
         } else {
             incr missing
         }
     }
     if {[llength $offsets]} {
         set sorted [lsort -real $offsets]
+        set named [lsort -real -index 0 $named]
         puts [format "  port registers: %d, %+.1f to %+.1f from the register mean" [llength $offsets] [lindex $sorted 0] [lindex $sorted end]]
+        puts [format "  earliest port register %s, latest %s" [lindex $named 0 1] [lindex $named end 1]]
     }
     verdict "$clock port registers" [expr {[llength $offsets] && !$missing}] \
         "[llength $offsets] on $clock, [expr {$missing ? "$missing on another clock or none" : "none elsewhere"}]"
