@@ -457,10 +457,14 @@ which would otherwise time as a bare pin load.
 
 The port registers are the flops whose ``D`` pin is reached from an input of
 the slope stream, the layer stream or the AHB-Lite port, or whose output
-reaches an output of them, through buffers and inverters only. The check
-reports their offset from the register mean, and fails only when one is on
-the other clock or none is found, because the sign-off's clocks check judges
-that offset.
+reaches an output of them, through any combinational logic; macros, clock
+gates and latches end the search. That is the set that the sign-off's clocks
+check holds to its port window: 814 ``core_clk`` registers in the repaired
+RTL, the count that sign-off gives. The check reports their offset from the
+register mean and names the earliest and the latest, and fails only when
+one is on the other clock or none is found, because the sign-off's clocks
+check judges that offset. The tree stage reports the same registers'
+spread on the placement estimate in its log (``Port registers``).
 
 ``make check-clocks-fault`` moves the clock pin of bank 4 (``g_bank[4]``) onto
 the net below the first buffer of its tree, in a copy of the database, and

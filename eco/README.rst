@@ -106,13 +106,18 @@ stage                      what it does
                            ``flow/`` with ``clock_wires.patch`` applied
 ``flow/route_hold.tcl``    the revision's own last stage before the final
                            one: extracts the repaired route, times it at
-                           SS, TT and FF in both modes, puts BUFx2 R cells
-                           in front of each endpoint under 2 ps of hold
-                           slack that keeps 40 ps of setup slack a buffer
-                           at SS, legalizes them with every other cell
-                           locked and routes the changed nets among the
-                           kept wires; the result is kept only with no
-                           marker (``12_route_hold.odb``)
+                           SS, TT and FF in both modes; where an endpoint
+                           has under 1 ps of setup slack at SS, lets the
+                           resizer size up the combinational cells of
+                           those paths alone for 6 ps (func mode, extracted
+                           wires, every other cell don't-touch); puts
+                           BUFx2 R cells in front of each endpoint under
+                           2 ps of hold slack that keeps 40 ps of setup
+                           slack a buffer at SS; legalizes the sized and
+                           new cells with every other cell locked and
+                           routes the changed nets among the kept wires;
+                           the result is kept only with no marker
+                           (``12_route_hold.odb``)
 ``flow/final.tcl``         the base's fill and final stage, run in
                            ``build/malabo_ftr_eco/stage``
 ``flow/gds.py``            the base's GDS stream
