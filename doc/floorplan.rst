@@ -908,8 +908,20 @@ itself:
    the tree net within 120 um that brings the pin nearest 10 ps ahead of the
    register mean. With the buffer at the tree net instead, the wire into the
    25 fF clock pins left 11 of them over 60 ps of slew at TT.
+7. The buffers are legalized. The SRAM buffers load the tree nets that they
+   hang on after the leaves were balanced, which makes the branches below
+   those nets later: in run rel-13 the ungated branch moved from 306.7 to
+   330.4 ps on average against a register mean of 299.8 ps, and the port
+   registers (the 814 flops on paths from or to the stream ports, see
+   Checking the tree) spread from -16.9 to +10.1 ps about the mean to -17.4
+   to +45.1 ps. Each port register more than 15 ps from the mean is tried
+   on the three leaves of its own branch within 25 um nearest the mean in
+   arrival, and stays on the one, its own included, that brings its pin
+   nearest the mean; twice, since the leaves' loads change with the moves.
+   In rel-13 that moved 89 registers and left -8.6 to +42.4 ps: the
+   ungated branch has no leaf near the egress that is much earlier.
 
-The buffers are legalized, and the tree is saved as ``10_cts_tree.odb``. The
+The tree is saved as ``10_cts_tree.odb``. The
 repairs then run in a new session on that database, because the tree's
 trial edits leave the resizer with a pin of a removed cell and
 ``repair_design`` stops (ORD-2018). The log of that session is
@@ -923,6 +935,28 @@ stage rewrites ``scan_chains.txt`` and ``scan_order.txt`` for the new order,
 and they replace the scan stage's reports. Slew, capacitance and fanout are
 then repaired on placement parasitics (``repair_design``), ahead of setup
 and hold repair.
+
+Port window after the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed clock wires move the port registers by some ps more than the
+placement estimate shows. The post-route repair (``flow/route_repair.tcl``)
+therefore reads every port register's late arrival at SS on the extracted
+route, before its other repairs, and for each one more than 30 ps after the
+register mean swaps the nearest buffer above its clock pin that has a faster
+flavour one flavour faster (L to SL), and for one more than 30 ps before the
+mean, one slower; up to three passes. A swap keeps the footprint and pins, so
+no wire changes, and the repairs that follow time the new clock. The buffers
+above the port budgets' ``core_clk`` reference register keep their flavour,
+because the SDC is not read again. A probe of the step on run rel-13's
+detailed route (``12_route_raw.odb``, before its route fix), extracted, found
+39 port registers more than 30 ps after the mean, the latest +49.0 ps (late
+arrivals at SS); seven leaf buffers from ``BUFx8`` L to SL took that to
++40.3 ps, and two ``BUFx12`` buffers one level up, L to SL, to +29.4 ps, with
+the register mean moving from 298.4 to 298.1 ps. On the placement estimate
+the same seven leaf swaps had gained 22.7 ps, the routed wires 8.7.
+The ECO revision keeps the base's tree: its copy of the script
+(``eco/clock_wires.patch``) swaps no clock buffer.
 
 Results
 ~~~~~~~

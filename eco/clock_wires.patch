@@ -1,4 +1,4 @@
-ECO revision: the route fix and route clean keep every clock net's wires but the joined leaves
+ECO revision: the route fix and route clean keep every clock net's wires but the joined leaves, and the repair swaps no clock buffer
 
 diff -ru a/flow/route_clean.tcl b/flow/route_clean.tcl
 --- a/flow/route_clean.tcl
@@ -131,3 +131,15 @@ diff -ru a/flow/route_fix.tcl b/flow/route_fix.tcl
      if {[$net getWire] ne "NULL"} {
          odb::dbWire_destroy [$net getWire]
      }
+diff -ru a/flow/route_repair.tcl b/flow/route_repair.tcl
+--- a/flow/route_repair.tcl
++++ b/flow/route_repair.tcl
+@@ -275,7 +275,7 @@
+ 
+ # The ECO revision's copy of this script sets this to 0: its clock tree is
+ # the base's, and frozen
+-set route_port_swaps 1
++set route_port_swaps 0
+ set route_port_limit 30.0
+ if {$route_port_swaps} {
+     puts "Swapped [swap_for_port_window $route_port_limit] clock buffers for the port window"

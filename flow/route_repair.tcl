@@ -77,20 +77,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair setup by threshold voltage alone
-# A swap between the L, R and SL flavours of a cell keeps its footprint and
-# its pins, so every routed wire stays valid and nothing is routed again.
-# Repair that buffers, resizes or moves cells needs an incremental route, and
-# that route laid the whole design over the routed wires in runs rel-3 and
-# rel-4 (1.6 and 3.8 million markers in its first round, then a crash), so
-# slew and hold are repaired by flavour too, below.
-# The resizer's swaps call the global router back, which crashes without an
-# incremental session open (GRT addDirtyNet, run rel-4), so one is opened and
-# never routed.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -max_passes $setup_repair_passes -verbose
-
 # Swap one cell to the next flavour, slower (-1) or faster (+1)
 # Returns the new master's name, or nothing where there is none. The cell
 # keeps its function and footprint, so the flow's list of cells not to use,
@@ -115,6 +101,225 @@ proc swap_flavour {cell step} {
     }
     return $new
 }
+
+# The core clock's port registers, as sign-off counts them: a register
+# whose D pin is reached from a budgeted input, or whose output reaches a
+# budgeted output, through any combinational logic (flow/cts.tcl finds the
+# same set). Returns their clock pins in the timer.
+proc core_port_register_pins {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set seen [dict create]
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set name [$bterm getName]
+        if {[$bterm getIoType] eq "INPUT" && ([string match s_slope_t* $name] || $name eq "m_layer_tready")} {
+            lappend forward $net
+        } elseif {[$bterm getIoType] eq "OUTPUT" && ([string match m_layer_t* $name] || $name eq "s_slope_tready")} {
+            lappend backward $net
+        }
+    }
+    foreach {direction pending} [list forward $forward backward $backward] {
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {[dict exists $seen $direction,[$net getId]]} {
+                continue
+            }
+            dict set seen $direction,[$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [regexp {^(ICG|DHL|DLL)} [$master getName]]} {
+                    continue
+                }
+                if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                    if {$direction eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] [$inst findITerm CLK]
+                    }
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                        lappend pending [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach iterm [dict values $found] {
+        set pin [sta::find_pin [$iterm getName /]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no timing pin for [$iterm getName /]"
+        }
+        lappend pins $pin
+    }
+    if {![llength $pins]} {
+        error "no port register found on the core clock"
+    }
+    return $pins
+}
+
+# The late rising arrival of a pin at SS, the later of the two corners
+proc late_rise {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time]} {
+        error "no arrival at [get_full_name $pin]"
+    }
+    return $time
+}
+
+# The mean late arrival at the core clock's registers
+proc core_register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
+            continue
+        }
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_property $clock name }]} {
+            continue
+        }
+        set sum [expr {$sum + [late_rise $pin]}]
+        incr count
+    }
+    if {!$count} {
+        error "no core_clk register to average"
+    }
+    return [expr {$sum / $count}]
+}
+
+# The clock buffers from a clock pin up to its clock gate or port, the
+# nearest first
+proc clock_buffers_above {pin} {
+    set found {}
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            break
+        }
+        lappend found $cell
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $found
+}
+
+# Bring the port registers into sign-off's window by clock buffer flavour
+# Sign-off holds each port register within 5% of the period (50 ps) of the
+# register mean at every corner, on the extracted route. The tree stage
+# balances them on the placement estimate, and the routed clock wires move
+# them by some ps more. For each port register more than route_port_limit
+# ps after the mean at SS, the nearest buffer above its clock pin that has
+# a faster flavour goes one flavour faster (and one more than the limit
+# before the mean, one slower), for up to three passes; a swap keeps the
+# footprint and pins, so no wire changes. The buffer speeds or slows every
+# register below it, and the repairs below time the new clock.
+proc swap_for_port_window {limit} {
+    set pins [core_port_register_pins]
+    set kept [dict create]
+    # The buffers above the port budgets' reference pins keep their flavour,
+    # so that the budgets read with the SDC still count from a register at
+    # the mean: the SDC is not read again, since an input delay with a
+    # reference pin cannot be replaced in the timer
+    set references {}
+    foreach name [array names ::clock_arrival::chosen core_clk,*] {
+        set reference $::clock_arrival::chosen($name)
+        lappend references $reference
+        foreach cell [clock_buffers_above $reference] {
+            dict set kept [get_full_name $cell] 1
+        }
+    }
+    if {![llength $references]} {
+        error "the SDC chose no core_clk reference pin for the port budgets"
+    }
+    set swaps 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set mean [core_register_mean]
+        set faster [dict create]
+        set slower [dict create]
+        set outside 0
+        set worst 0.0
+        foreach pin $pins {
+            set offset [expr {[late_rise $pin] - $mean}]
+            set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+            if {abs($offset) <= $limit} {
+                continue
+            }
+            incr outside
+            foreach cell [clock_buffers_above $pin] {
+                if {[dict exists $kept [get_full_name $cell]]} {
+                    continue
+                }
+                set flavour [regsub {^.*_ASAP7_75t_} [get_property $cell ref_name] ""]
+                if {($offset > 0 && $flavour in {R L}) || ($offset < 0 && $flavour in {L SL})} {
+                    dict set [expr {$offset > 0 ? "faster" : "slower"}] [get_full_name $cell] $cell
+                    break
+                }
+            }
+        }
+        puts [format "Port window pass %d: mean %.1f ps, %d of %d port registers beyond %.1f ps, worst %+.1f ps" \
+            $pass $mean $outside [llength $pins] $limit $worst]
+        set changed 0
+        foreach {kind step} {faster 1 slower -1} {
+            foreach cell [dict values [set $kind]] {
+                if {[swap_flavour $cell $step] ne ""} {
+                    incr changed
+                    puts "  [get_full_name $cell] to [get_property $cell ref_name]"
+                }
+            }
+        }
+        incr swaps $changed
+        if {!$changed} {
+            break
+        }
+    }
+    set mean [core_register_mean]
+    foreach reference $references {
+        puts [format "Port budget reference %s: %+.1f ps from the register mean" [get_full_name $reference] \
+            [expr {[late_rise $reference] - $mean}]]
+    }
+    return $swaps
+}
+
+# The ECO revision's copy of this script sets this to 0: its clock tree is
+# the base's, and frozen
+set route_port_swaps 1
+set route_port_limit 30.0
+if {$route_port_swaps} {
+    puts "Swapped [swap_for_port_window $route_port_limit] clock buffers for the port window"
+} else {
+    puts "The clock tree is kept as it is (route_port_swaps 0)"
+}
+
+# Repair setup by threshold voltage alone
+# A swap between the L, R and SL flavours of a cell keeps its footprint and
+# its pins, so every routed wire stays valid and nothing is routed again.
+# Repair that buffers, resizes or moves cells needs an incremental route, and
+# that route laid the whole design over the routed wires in runs rel-3 and
+# rel-4 (1.6 and 3.8 million markers in its first round, then a crash), so
+# slew and hold are repaired by flavour too, below.
+# The resizer's swaps call the global router back, which crashes without an
+# incremental session open (GRT addDirtyNet, run rel-4), so one is opened and
+# never routed.
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -max_passes $setup_repair_passes -verbose
 
 # Pins over their slew limit, read from the violator report
 proc slew_violators {} {
