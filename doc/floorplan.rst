@@ -908,18 +908,20 @@ itself:
    the tree net within 120 um that brings the pin nearest 10 ps ahead of the
    register mean. With the buffer at the tree net instead, the wire into the
    25 fF clock pins left 11 of them over 60 ps of slew at TT.
-7. The buffers are legalized. The SRAM buffers load the tree nets that they
-   hang on after the leaves were balanced, which makes the branches below
-   those nets later: in run rel-13 the ungated branch moved from 306.7 to
-   330.4 ps on average against a register mean of 299.8 ps, and the port
-   registers (the 814 flops on paths from or to the stream ports, see
-   Checking the tree) spread from -16.9 to +10.1 ps about the mean to -17.4
-   to +45.1 ps. Each port register more than 15 ps from the mean is tried
-   on the three leaves of its own branch within 25 um nearest the mean in
-   arrival, and stays on the one, its own included, that brings its pin
-   nearest the mean; twice, since the leaves' loads change with the moves.
-   In rel-13 that moved 89 registers and left -8.6 to +42.4 ps: the
-   ungated branch has no leaf near the egress that is much earlier.
+7. The buffers are legalized, and the spread of the port registers (the 814
+   flops on paths from or to the stream ports, see Checking the tree) is
+   reported on the placement estimate. The SRAM buffers load the tree nets
+   that they hang on after the leaves were balanced, which makes the
+   branches below those nets later: in run rel-13 the ungated branch moved
+   from 306.7 to 330.4 ps on average against a register mean of 299.8 ps,
+   and the port registers from -16.9 to +10.1 ps about the mean to -17.4 to
+   +45.1 ps. The tree stage moves no register for that; the post-route
+   repair mends it (Port window after the route). A first version of rel-13
+   moved each port register more than 15 ps from the mean to a leaf of its
+   branch nearer the mean: that left -8.6 to +42.4 ps, since the ungated
+   branch has no much earlier leaf near the egress, and one slope ingest
+   leaf with 32 sinks, whose clock pins sign-off read at 72.6 ps of slew
+   at TT against 60.
 
 The tree is saved as ``10_cts_tree.odb``. The
 repairs then run in a new session on that database, because the tree's

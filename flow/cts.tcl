@@ -8,9 +8,8 @@ source flow/common.tcl
 # session repairs cleanly, so the stage runs this script twice.
 set part [expr {[info exists ::env(CTS_PART)] ? $::env(CTS_PART) : "tree"}]
 
-# A port register further than this from the register mean at SS, on the
-# placement estimate, is tried on other leaves (ps). Sign-off's window is
-# 50 ps on the routed tree.
+# The port registers' report counts those further than this from the
+# register mean at SS on the placement estimate (ps)
 set port_tolerance 15.0
 if {$part eq "tree"} {
     set stage_start [clock seconds]
@@ -215,61 +214,6 @@ if {$part eq "tree"} {
         }
         puts [format "%s (SS, late): %d registers, %+.1f to %+.1f ps from the mean %.1f ps, %d beyond %.1f ps" \
             $title [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $target $outside $port_tolerance]
-    }
-
-    # Try a register's clock pin on the leaf nets nearest a target in
-    # arrival within reach, and keep it on the net, its own included, that
-    # brings the pin nearest the target; returns 1 if it moved
-    proc rehang_register {iterm target candidates reach} {
-        set box [[$iterm getInst] getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set old_net [$iterm getNet]
-        set ranked {}
-        foreach entry $candidates {
-            lassign $entry net arrival x_min y_min x_max y_max
-            if {$net eq $old_net} {
-                continue
-            }
-            set x [expr {min(max($pin_x, $x_min), $x_max)}]
-            set y [expr {min(max($pin_y, $y_min), $y_max)}]
-            if {abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $reach]} {
-                lappend ranked [list [expr {abs($arrival - $target)}] $net]
-            }
-        }
-        set best_error [expr {abs([late_arrival $iterm] - $target)}]
-        set best_net $old_net
-        set tried [list $old_net]
-        foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
-            set net [lindex $entry 1]
-            $iterm disconnect
-            $iterm connect $net
-            lappend tried $net
-            foreach touched [list $old_net $net] {
-                est::estimate_parasitic_net [sta::find_net [$touched getName]]
-            }
-            set error [expr {abs([late_arrival $iterm] - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best_net $net
-            }
-            $iterm disconnect
-            $iterm connect $old_net
-            est::estimate_parasitic_net [sta::find_net [$net getName]]
-        }
-        if {$best_net ne $old_net} {
-            $iterm disconnect
-            $iterm connect $best_net
-        }
-        foreach net $tried {
-            est::estimate_parasitic_net [sta::find_net [$net getName]]
-        }
-        if {$best_net ne $old_net} {
-            puts [format "  %s from %s to %s, %.1f ps from the mean" [[$iterm getInst] getName] [$old_net getName] \
-                [$best_net getName] $best_error]
-            return 1
-        }
-        return 0
     }
 
     # Put a clock buffer between a tree net and a clock pin
@@ -629,51 +573,20 @@ if {$part eq "tree"} {
     estimate_parasitics -placement
     report_branches "Core clock legalized" $gates
 
-    # Bring the port registers back towards the register mean
+    # Report the port registers' spread
     # Sign-off holds every register on a path from a budgeted input or to a
     # budgeted output within 5% of the period (50 ps) of the register mean at
     # every corner, on the routed tree. The SRAM buffers load the tree nets
     # that they hang on after the leaves are balanced, which makes the
-    # branches below those nets later: in run rel-13 the ungated branch moved
-    # from 306.7 to 330.4 ps on average against a register mean of 299.8 ps,
-    # and its port registers up to 45.1 ps after the mean. Each port register
-    # more than port_tolerance ps from the mean is tried on the leaves of its
-    # own branch within register_reach that are nearest the mean in arrival,
-    # and stays on the one, its own included, that brings its clock pin
-    # nearest the mean. A register behind a clock gate stays behind that gate.
-    # The loads of the leaves change with the moves, so the registers are
-    # measured again and moved a second time.
-    set port_registers [core_port_registers]
-    set port_tops [dict create]
-    foreach top $tops {
-        foreach iterm [register_pins_below $top] {
-            dict set port_tops [[$iterm getInst] getName] $top
-        }
-    }
-    report_port_registers "Port registers after legalization" $port_registers [mean_arrival [all_core_registers]]
-    for {set pass 1} {$pass <= 2} {incr pass} {
-        set target [mean_arrival [all_core_registers]]
-        set leaf_candidates [dict create]
-        set moved 0
-        foreach iterm $port_registers {
-            set name [[$iterm getInst] getName]
-            if {![dict exists $port_tops $name]} {
-                error "port register $name is on no branch of the core clock tree"
-            }
-            if {abs([late_arrival $iterm] - $target) <= $port_tolerance} {
-                continue
-            }
-            set top [dict get $port_tops $name]
-            if {![dict exists $leaf_candidates $top]} {
-                dict set leaf_candidates $top [tap_candidates [lmap leaf [leaf_buffers [tree_nets $top]] { [$leaf findITerm Y] getNet }]]
-            }
-            incr moved [rehang_register $iterm $target [dict get $leaf_candidates $top] $register_reach]
-        }
-        estimate_parasitics -placement
-        puts "Port register pass $pass for [format %.1f $target] ps: $moved moved to another leaf"
-    }
-    report_port_registers "Port registers balanced" $port_registers [mean_arrival [all_core_registers]]
-    report_branches "Core clock with the port registers balanced" $gates
+    # branches below those nets later (run rel-13: the ungated branch from
+    # 306.7 to 330.4 ps on average against a register mean of 299.8 ps, its
+    # port registers up to 45.1 ps after the mean). The tree stage moves no
+    # register for that: the post-route repair swaps the flavour of the
+    # buffers above the late ones on the extracted route (see
+    # flow/route_repair.tcl). Moving port registers here onto other leaves
+    # left one leaf with 32 sinks and 72.6 ps of clock slew at TT against
+    # sign-off's 60 (run rel-13).
+    report_port_registers "Port registers" [core_port_registers] [mean_arrival [all_core_registers]]
 
     # Save the built tree and repair it in a new session
     write_db $build_dir/10_cts_tree.odb
