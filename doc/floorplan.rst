@@ -854,9 +854,11 @@ Port registers
 ~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the registers, and
-sign-off holds every register on a port path to within 30 ps of that mean at
-every corner (for ASAP7, 5% of the period or 30 ps, and at 1.0 ns the 30 ps is
-the smaller). The slope registers are at the west edge behind the ingest
+sign-off holds every register on a port path to within 5% of the period of
+that mean at every corner: 50 ps for ``core_clk`` and 125 ps for
+``fabric_clk``, as sign-off 1.6d reports the window. The tree's own budget
+takes 30 ps, the specification's setup uncertainty, which is the tighter.
+The slope registers are at the west edge behind the ingest
 gates, the layer registers at the east edge behind the egress gates, and
 timing repair or the ECO can put a port path on any leaf. The tree therefore
 keeps every register within 30 ps of every other one, which holds each port
@@ -876,8 +878,8 @@ back. Holding this loss within the 30 ps window of the port registers limits
 the latest clock pin to 300 ps. The same tenth is lost on any path between
 two branches of the tile, since they share only the trunk.
 
-``fabric_clk`` is held to the same rules. Its port window is also 30 ps,
-because 5% of 2.5 ns is larger, and it has no SRAMs.
+``fabric_clk`` is held to the same rules: 30 ps in the tree's own budget,
+against sign-off's 125 ps window, and it has no SRAMs.
 
 Building the tree
 ~~~~~~~~~~~~~~~~~

@@ -25,10 +25,12 @@ file                       contents
                            ``zero_modes`` testbench run added
 ``zero_modes_cases.py``    writes ``tests/cases/zero_modes`` from the
                            reference model
-``clock_wires.patch``      the route fix and route clean for the revision,
-                           for ``patch -p1`` on a copy of ``flow/``: they
-                           keep every clock net's wires but the joined
-                           leaves
+``clock_wires.patch``      the route fix, route clean and repair for the
+                           revision, for ``patch -p1`` on a copy of
+                           ``flow/``: the first two keep every clock net's
+                           wires but the joined leaves, and the repair
+                           swaps no clock buffer for the port window, since
+                           the tree is the base's
 =========================  ===================================================
 
 The patch touches four RTL files. The register block holds the bit, the

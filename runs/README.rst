@@ -115,6 +115,7 @@ ci-18     3d317c2, clean        scan [5]_                    --        --       
 rel-12    6e82e88, rel-11       sign-off, PASS [47]_         +2.1      0.0         +3.9       0         0       9,419.4
 rel-12e   6e82e88, rel-11       ECO sign-off, PASS [47]_     +2.1      0.0         +2.3       --        0       9,434.0
 ci-19     6e82e88, clean        scan [5]_                    --        --          --         --        --      --
+rel-13    6fbdb7c to b37224d    sign-off, FAIL [48]_         +2.1      0.0         +2.2       0         0       9,425.6
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -237,6 +238,12 @@ ci-19     6e82e88, clean        scan [5]_                    --        --       
    passed, on rel-11's database; the ECO revision built on it with the
    clock wires kept, SIGNOFF PASS, 30 passed; check-clocks and
    check-eco-clocks fail (pending clock_skew)
+.. [48] a clean build, moved forward from 6fbdb7c to b37224d between
+   stages: the post-route repair's clock flavour swaps brought the port
+   window to 29.1 ps at SS (sign-off's 50); base SIGNOFF FAIL, 28 passed,
+   on the clock slew of one leaf that the tree stage's port register
+   moves had given 32 sinks (72.6 ps at TT against 60); stopped in the
+   ECO revision's route
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -452,4 +459,7 @@ rel-12    one make signoff: the base signs off again on rel-11's
           wire check fails on rel-11e's revision and passes on this one
 ci-19     the CI's steps pass from a fresh clone with an empty HOME,
           17 min 29 s with no other run on the machine
+rel-13    a clean build reads the port window at 48.5 ps on the extracted
+          route; nine clock buffers swapped L to SL take it to 28.9;
+          moving port registers in the tree stage overloads a leaf
 ========  ==========================================================
