@@ -918,12 +918,12 @@ itself:
    from 306.7 to 330.4 ps on average against a register mean of 299.8 ps,
    and the port registers from -16.9 to +10.1 ps about the mean to -17.4 to
    +45.1 ps. The tree stage moves no register for that; the post-route
-   repair mends it (Port window after the route). A first version of rel-13
-   moved each port register more than 15 ps from the mean to a leaf of its
-   branch nearer the mean: that left -8.6 to +42.4 ps, since the ungated
-   branch has no much earlier leaf near the egress, and one slope ingest
-   leaf with 32 sinks, whose clock pins sign-off read at 72.6 ps of slew
-   at TT against 60.
+   repair mends it (Port window after the route). Moving each port
+   register more than 15 ps from the mean to a leaf of its branch nearer
+   the mean gains little, since the ungated branch has no much earlier leaf
+   near the egress (-8.6 to +42.4 ps in run rel-13), and overloads leaves:
+   one slope ingest leaf took 32 sinks, whose clock pins sign-off read at
+   72.6 ps of slew at TT against 60.
 
 The tree is saved as ``10_cts_tree.odb``. The
 repairs then run in a new session on that database, because the tree's
@@ -959,6 +959,13 @@ arrivals at SS); seven leaf buffers from ``BUFx8`` L to SL took that to
 +40.3 ps, and two ``BUFx12`` buffers one level up, L to SL, to +29.4 ps, with
 the register mean moving from 298.4 to 298.1 ps. On the placement estimate
 the same seven leaf swaps had gained 22.7 ps, the routed wires 8.7.
+In run rel-14 (commit 88db687) the step read the latest port register
++42.9 ps after the mean on the final route; five leaf buffers L to SL, one
+slope ingest leaf buffer R (one flavour slower, for early registers) and
+three ``BUFx12`` buffers one level up L to SL left every port register
+within 30 ps (the widest -28.0 ps), and sign-off read the window at 26.6 ps
+at SS, 23.1 at TT and 23.0 at FF against 50, with clock slew 42.0 ps at TT
+against 60.
 The ECO revision keeps the base's tree: its copy of the script
 (``eco/clock_wires.patch``) swaps no clock buffer.
 

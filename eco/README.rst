@@ -171,13 +171,13 @@ nearly all between a routed and a kept net); that route is
 
 The edit also writes ``frozen_except.toml``: the new flops, which join
 existing clock leaves, and the base cells that it removes or moves. The
-route fix and route clean stages that follow may size a driver up and
-legalize it with every other cell locked, and a larger cell can then move by
-a site or a row. Before each sign-off of the revision, ``make eco-except``
-(``flow/eco_except.tcl``) writes ``frozen_except_signoff.toml``: the edit's
-list and each base cell whose master changed and which moved between the
-ECO's route (``12_route_raw.odb``) and the route after both stages
-(``12_route_clean.odb``). A base cell that moved without a new master, or a
+route fix, route clean and route hold stages that follow may size a cell up
+and legalize it with every other cell locked, and a larger cell can then
+move by a site or a row. Before each sign-off of the revision, ``make
+eco-except`` (``flow/eco_except.tcl``) writes ``frozen_except_signoff.toml``:
+the edit's list and each base cell whose master changed and which moved
+between the ECO's route (``12_route_raw.odb``) and the route after those
+stages (``12_route_hold.odb``). A base cell that moved without a new master, or a
 macro, is not listed, so the sign-off's placement comparison still fails on
 it. The revision's sign-off configuration includes that file as the except
 list of its ``[frozen]`` table; before any ECO has run, ``make`` writes an

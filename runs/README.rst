@@ -116,6 +116,8 @@ rel-12    6e82e88, rel-11       sign-off, PASS [47]_         +2.1      0.0      
 rel-12e   6e82e88, rel-11       ECO sign-off, PASS [47]_     +2.1      0.0         +2.3       --        0       9,434.0
 ci-19     6e82e88, clean        scan [5]_                    --        --          --         --        --      --
 rel-13    6fbdb7c to b37224d    sign-off, FAIL [48]_         +2.1      0.0         +2.2       0         0       9,425.6
+rel-14    88db687, 5d23487      sign-off, PASS [49]_         +2.1      0.0         +3.3       0         0       9,419.4
+rel-14e   88db687, 5d23487      ECO sign-off, PASS [49]_     +2.1      0.0         +3.2       --        0       9,434.0
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -244,6 +246,13 @@ rel-13    6fbdb7c to b37224d    sign-off, FAIL [48]_         +2.1      0.0      
    on the clock slew of one leaf that the tree stage's port register
    moves had given 32 sinks (72.6 ps at TT against 60); stopped in the
    ECO revision's route
+.. [49] the base from rel-13's scan database at 88db687 (clock tree
+   without port register moves), signed off at 12:14; a second make
+   signoff in a fresh clone of 5d23487 (the same flow files) found the
+   base up to date, signed it off again with --record and built the ECO
+   revision on it: both SIGNOFF PASS, port window 26.6 ps (base) and 23.6
+   ps (ECO revision) at SS against 50; make signoff fails on the own
+   clock checks alone
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -462,4 +471,8 @@ ci-19     the CI's steps pass from a fresh clone with an empty HOME,
 rel-13    a clean build reads the port window at 48.5 ps on the extracted
           route; nine clock buffers swapped L to SL take it to 28.9;
           moving port registers in the tree stage overloads a leaf
+rel-14    without the tree's moves the swaps alone keep the port window
+          (nine swaps, 26.6 ps at sign-off) and clock slew is 42.0 ps
+rel-14e   the ECO revision on rel-14's base signs off; its flavour swaps
+          meet setup (+2.1 ps), so the route hold stage sizes nothing
 ========  ==========================================================
