@@ -118,6 +118,7 @@ ci-19     6e82e88, clean        scan [5]_                    --        --       
 rel-13    6fbdb7c to b37224d    sign-off, FAIL [48]_         +2.1      0.0         +2.2       0         0       9,425.6
 rel-14    88db687, 5d23487      sign-off, PASS [49]_         +2.1      0.0         +3.3       0         0       9,419.4
 rel-14e   88db687, 5d23487      ECO sign-off, PASS [49]_     +2.1      0.0         +3.2       --        0       9,434.0
+rel-14p   5d23487, rel-14e      route hold probe [50]_       +3.3      --          --         --        0       --
 ========  ====================  ===========================  ========  ==========  =========  ========  ======  ==============
 
 .. [1] after synthesis
@@ -253,6 +254,11 @@ rel-14e   88db687, 5d23487      ECO sign-off, PASS [49]_     +2.1      0.0      
    revision on it: both SIGNOFF PASS, port window 26.6 ps (base) and 23.6
    ps (ECO revision) at SS against 50; make signoff fails on the own
    clock checks alone
+.. [50] the route hold stage on a copy of rel-14e's repaired route in a
+   scratch folder, route_setup_floor 3.0 ps in place of 1.0: 15 cells
+   sized for 5 endpoints, 40 nets routed to 0 markers; setup is the
+   stage's own extracted probe at SS afterwards, the func mode's worst
+   endpoint; no sign-off run
 
 Runs 2 to 6 ran in the working copy while the RTL was still being edited,
 so their figures do not belong to one commit. Run 2's WNS is the repair
@@ -475,4 +481,7 @@ rel-14    without the tree's moves the swaps alone keep the port window
           (nine swaps, 26.6 ps at sign-off) and clock slew is 42.0 ps
 rel-14e   the ECO revision on rel-14's base signs off; its flavour swaps
           meet setup (+2.1 ps), so the route hold stage sizes nothing
+rel-14p   with its floor raised, the route hold stage sizes 15 cells,
+          routes their 40 nets among kept wires to 0 markers and lifts
+          its 5 endpoints from +2.1..+2.9 ps to +7.9 ps or more
 ========  ==========================================================

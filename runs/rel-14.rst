@@ -189,3 +189,36 @@ failed on their own clock check alone.
 
 The ECO revision's setup sizing in the route hold stage did not run here,
 since the flavour swaps left every endpoint above its floor.
+
+Probe of the route hold stage's setup sizing (rel-14p)
+------------------------------------------------------
+
+To run the sizing end to end, the route hold stage ran at 12 threads in a
+scratch folder on a copy of rel-14e's repaired route
+(``12_route_repair.odb``), from the ECO revision's patched copy of
+``flow/``, with one setting changed: ``route_setup_floor`` 3.0 ps in place
+of 1.0, so that the endpoints between +2.08 and +2.87 ps counted as misses.
+A first attempt stopped at the route because the scratch folder lacked the
+revision's ``clock_leaves.txt``; with it copied, the stage ran through
+(18:13 to 18:28):
+
+.. code-block:: text
+
+   5 endpoints under 3.0 ps of setup slack at SS; the resizer sized 15 cells
+   legalized with every other cell locked: 0.2 um in all, 0.1 um at most
+   Routing again 40 nets ... After this route: 0 markers, 0 antenna violations, 0 nets without wires
+   markers after each round: 107 3 3 0
+   Kept the edits' route (15 cells sized, 0 buffers, 40 nets); wrote 12_route_hold.odb
+
+The resizer's own estimate after sizing (wires of the sized cells
+estimated) was +9.0 to +29.6 ps at the five endpoints. The stage was then
+run again with the floor at 1.0 ps on the result, as its own timing: its
+extracted probe at SS, TT and FF in both modes listed no endpoint under 2
+ps of hold slack, and the five endpoints at SS at +7.9 to +37.0 ps of setup
+slack (``u_bank_write_crossbar/bank_write_data[116]`` from +2.08 to
++36.97 ps); the worst setup endpoint of the func mode at SS was then
+``g_lane[0].u_lane/store[540]`` at +3.29 ps. No sign-off run and no
+``make eco-except`` ran on this database; the sized cells moved by up to
+0.1 um, so the revision's ``[frozen]`` placement item would need them in
+its except list, which ``flow/eco_except.tcl`` writes from the route
+before and after the stage.
